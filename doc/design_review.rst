@@ -1,0 +1,112 @@
+Angelfish-CROP design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who
+received only the requirements and the plan, and this table keeps the result, with the
+plan as fixed in Angelfish-CROP plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Quad Q1 issues in cycle 0 and heavy quad H enters the input register at the end of
+       cycle 0. Cycle 1 is a write slot, so H is read in cycle 2 and writes in cycle 11,
+       11 cycles from the input register.
+     - medium
+     - The input register is loaded only on the edge that starts a read slot, and the
+       read-modify-write is counted from the read. Waits for a hazard or a heavy hold
+       come before the read.
+     - ``test=workload`` (``FIGURE rmw_cycles``), pipeline protocol model
+   * - R2
+     - With one register after the macro read, the heavy flag is ready only in cycle 3.
+       Heavy H issues in cycle 0 and light L in cycle 2, and both need the lanes in
+       cycles 5 and 6 and the macros in cycle 9.
+     - low
+     - The blend count and the heavy flag are computed in cycle 1 beside the pointer
+       map, with their own line in the timing budgets.
+     - ``test=random``, first placed run
+   * - R3
+     - ``rst_n`` falls in cycle n. The registered copy falls at the end of cycle n, but
+       ``quad_ready`` is recomputed as 1, so a quad is accepted in cycle n+1 while the
+       queue is cleared. The other handshake outputs fail the same way.
+     - high
+     - The flip-flops behind every handshake output are cleared from the raw reset pin,
+       and a handshake on the reset edge is discarded.
+     - ``test=core_reset``, ``test=axi_reset``, four-state reset simulation
+   * - R4
+     - ``LANES`` decides which quads take two cycles (at 6 a 10-blend quad is light, at 4
+       it is heavy), so choosing it after the RTL changes the specified rates after the
+       model and testbench are written.
+     - medium
+     - Every rate is stated in terms of ``LANES`` and read from the one package
+       constant, which is set once from the first synthesis, between 4 and 6. A larger
+       ``LANES`` is not logic added to reach a size, because every value in that range
+       is a working configuration and a larger one runs heavier quads at full rate.
+     - ``test=lanes``, ``test=workload``
+   * - R5
+     - The load stores pixel 0 with count 4 and indices 0, 0, 1, 1. A quad that covers
+       sample 0 splits fragment 0, and the new fragment takes index 4, which neither
+       the index nor the macros can hold.
+     - medium
+     - The load checks every pointer field, sets a sticky error bit on an illegal one
+       and stores a defined legal field instead.
+     - ``test=pointer``
+   * - R6
+     - Lane stage 1 at SS in LVT: flop 69 ps, 90 um of wire 50, 16:1 select 160, source
+       alpha saturate 240, multiply 650, setup 25, derate 58 and uncertainty 33, about
+       1,285 ps against 1,111.
+     - high
+     - Retimed within the ten cycles. The split and lane slots move to cycle 1, the
+       select and saturate factor to cycle 2, and stage 1 keeps the factor mux and the
+       multiply, about 890 ps.
+     - first placed run
+   * - R7
+     - Nine macros at 3 mW in a row of about 186 x 42 um is 3.5 W/mm2. Scaled from a
+       grid that reads 2.7% at 1.6 W/mm2 with point feeds at 50 um, the row reads about
+       5%.
+     - medium
+     - The grid is sized for the row, with dense M5 straps across every macro's M4
+       supply stripes and M6 straps over the row. Feed points are spread over each bump
+       pad, at 40 um pitch or less on each rail.
+     - sign-off ir check
+   * - R8
+     - The kit's macro model ORs each write into the stored word and reads X while
+       disabled, so a load of zeros after ones reads back ones.
+     - medium
+     - The project simulates the macro with its own model, named to the sign-off
+       command.
+     - ``test=roundtrip``
+   * - R9
+     - Separate trees from the two clock ports differ by about 70 ps of insertion, which
+       every ``aclk`` to ``clk`` path loses in hold at the FF corner.
+     - medium
+     - The ``aclk`` tree is built to the insertion delay of the ``clk`` tree.
+     - sign-off hold at FF and the skew script
+   * - R10
+     - A state spans two AXI4-Lite words and the lanes read it pass by pass, so a quad
+       between the two writes blends with half old and half new state.
+     - medium
+     - A quad copies its state once, at issue, and a state's two words take effect
+       together. ``aresetn`` holds the quad port closed while it clears the states.
+     - ``test=state``
+   * - R11
+     - An ``aclk`` command level is seen in two ``clk`` cycles and runs twice, and a
+       one-cycle ``clk`` event that starts on an aligned edge is never sampled by
+       ``aclk``.
+     - low
+     - Commands cross as toggles with an edge detect, and events from ``clk`` to
+       ``aclk`` are held for two ``clk`` cycles.
+     - ``test=commands``
+   * - R12
+     - Fragments A {s0}, B {s1}, C {s2, s3}. A quad turns B into A's color, so B folds
+       into A, and C must move from the ``hi`` word into slot 1 or it is lost.
+     - low
+     - The merge keeps fragments dense and moves colors with their indices, and unused
+       slots are defined as zero, so a flush can be checked.
+     - ``test=merge``
