@@ -321,8 +321,9 @@ The unit is in one of four phases, shown in ``STATUS``:
      - the 1,152nd beat, to ``IDLE``
 
 In ``LOAD``, ``load_ready`` is high until the 1,152nd beat is taken and low from the
-next cycle. In ``BLEND``, ``quad_ready`` is high whenever the queue has room. Once a
-FLUSH command takes effect, ``quad_ready`` stays low until the next ``BLEND`` phase.
+next cycle. In ``BLEND``, ``quad_ready`` is high whenever the queue has room. A
+command takes effect on the clock edge that changes the phase. From the edge on which
+the phase becomes ``FLUSH``, ``quad_ready`` is low until the next ``BLEND`` phase.
 Every quad that the port took, before or after the command was written, is processed
 before the first flush beat. After the 1,152nd flush beat ``flush_valid`` is low. A
 flush does not change the stored tile, so a second LOAD is needed only to replace it.
@@ -432,8 +433,9 @@ Resets
   ``STATUS`` reads phase 0 with bit 3 high from at most two ``aclk`` cycles after the
   reset edge until at most two ``aclk`` cycles after the release edge.
 - A ``CMD`` write that completes while ``STATUS`` bit 3 reads high is dropped and
-  answered SLVERR. A command accepted with OKAY up to two ``clk`` cycles before the reset
-  edge may be lost, and the phase is ``IDLE`` either way.
+  answered SLVERR. A command that has not taken effect by the reset edge is lost, so a
+  command written up to 8 ``clk`` cycles before it may or may not set
+  ``COMMAND_ERROR``. The phase is ``IDLE`` after the release either way.
 
 ``aresetn`` alone:
 
@@ -445,6 +447,7 @@ Resets
   release edge, and no quad issues over the same span. Quads already issued finish with
   the state they copied. Queued quads issue after the release, with the reset states.
 - The phase, the tile, a load or flush in progress and the counters are not affected.
+  A command whose write completed before the reset edge still takes effect.
 
 After either release edge, an access in the first cycle is handled as in normal
 operation.

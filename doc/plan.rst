@@ -392,5 +392,21 @@ under 25% of cells, and RVT is available for hold buffers.
 Protocol models
 ---------------
 
-The results of the Murphi models of the fragment store's access rules are recorded below
-once they have run.
+Two Murphi models check the fragment store's access rules: one of the messages at the
+unit's boundary and between its units, and one of the pipeline cycle by cycle. You run
+them with ``make model`` (outside CI, about 75 s). Their sizes, checks, omissions and
+decisions are in Angelfish-CROP protocol models.
+
+The message model found one fault of the plan. The ``quad_ready`` flop followed the
+phase one cycle late, so a quad could be taken in the first cycle of ``FLUSH`` while the
+flush, seeing an empty pipeline, had already started reading. The flush then missed that
+quad. ``quad_ready`` is therefore computed from the next phase, and the interface states
+that it is low from the edge on which the phase becomes ``FLUSH``. The testbench's
+commands run offers a quad at each delay after the FLUSH command and checks both the
+port and the flushed tile.
+
+The pipeline model found no fault. Reads fall only in even cycles and writes only in odd
+ones, no lane pass or assembly bank is double-booked, every write follows its read within
+8 cycles (light) or 10 (heavy), and the four-entry scoreboard fills but never overflows.
+A quad waits at most 8 cycles in the input register, behind a heavy quad to its own
+address.
