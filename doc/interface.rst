@@ -321,14 +321,16 @@ The unit is in one of four phases, shown in ``STATUS``:
      - the 1,152nd beat, to ``IDLE``
 
 In ``LOAD``, ``load_ready`` is high until the 1,152nd beat is taken and low from the
-next cycle. In ``BLEND``, ``quad_ready`` is high whenever the queue has room. A
-command takes effect on the clock edge that changes the phase. From the edge on which
+next cycle. The phase becomes ``BLEND`` on the third ``clk`` edge after the edge that
+takes that beat, once the beat is written. In ``BLEND``, ``quad_ready`` is high whenever
+the queue has room. A command takes effect on the clock edge that changes the phase. From the edge on which
 the phase becomes ``FLUSH``, ``quad_ready`` is low until the next ``BLEND`` phase.
 Every quad that the port took, before or after the command was written, is processed
 before the first flush beat. After the 1,152nd flush beat ``flush_valid`` is low. A
-flush does not change the stored tile, so a second LOAD is needed only to replace it.
+flush reads the stored tile without changing it.
 
-A command takes effect at most 8 ``clk`` cycles after its write response. A command in a
+A command takes effect at most 8 ``clk`` cycles after ``s_axi_bvalid`` rises for its
+write. A command in a
 phase that the table above does not name for it sets ``COMMAND_ERROR`` and changes
 nothing. So does a write with both command bits set.
 
@@ -366,7 +368,7 @@ SLVERR (``2'b10``). Every other access answers OKAY, except as stated for ``CMD`
      - ``CMD``
      - WO, reads 0
      - 0
-     - bit 0 LOAD, bit 1 FLUSH (byte 0 must be strobed)
+     - bit 0 LOAD, bit 1 FLUSH; a write with ``wstrb[0]`` low does nothing
    * - 0x008
      - ``STATUS``
      - RO
@@ -381,7 +383,7 @@ SLVERR (``2'b10``). Every other access answers OKAY, except as stated for ``CMD`
      - ``QUAD_COUNT``
      - RO
      - 0
-     - quads written back since the last LOAD command
+     - quads written back since the last LOAD command, 32 bits, wrapping
    * - 0x014
      - ``HEAVY_COUNT``
      - RO
@@ -402,16 +404,20 @@ SLVERR (``2'b10``). Every other access answers OKAY, except as stated for ``CMD`
 
 The reset value of every state blends source over nothing: factor one for the source,
 zero for the destination, operation add. Unused bits read zero. ``STATUS`` busy is high
-while any quad is queued or in flight.
+while any quad is queued or in flight. ``STATUS`` and the counters are read from the core
+domain and may lag it by two ``clk`` cycles. An event that sets an ``ERROR`` bit in the
+same cycle as a write that clears it leaves the bit set. Writes to read-only registers
+are ignored and answer OKAY.
 
 Blend-state writes
 ~~~~~~~~~~~~~~~~~~
 
 A state has two words, and they take effect together. A write to ``BLEND_CTRL[n]`` goes
 to one staging word that all states share. A write to ``BLEND_CONST[n]`` then commits the
-staging word and the new constant into state n in one cycle. Reading ``BLEND_CTRL[n]``
-returns the committed word, not the staging word. The staging word resets to
-0x0000_0101.
+staging word and the new constant into state n in one cycle, whatever its strobes. A
+constant byte whose strobe is low keeps state n's value. Reading ``BLEND_CTRL[n]``
+returns the committed word, not the staging word. The staging word keeps its value
+after a commit and resets to 0x0000_0101.
 
 A quad takes a copy of its state once, when it issues, and blends every pass with that
 copy. Every quad accepted after the response of a committing write uses the new state.
@@ -432,7 +438,7 @@ Resets
 - The AXI4-Lite side keeps running. Blend states and ``ERROR`` keep their values.
   ``STATUS`` reads phase 0 with bit 3 high from at most two ``aclk`` cycles after the
   reset edge until at most two ``aclk`` cycles after the release edge.
-- A ``CMD`` write that completes while ``STATUS`` bit 3 reads high is dropped and
+- A ``CMD`` write whose handshake falls while ``STATUS`` bit 3 reads high is dropped and
   answered SLVERR. A command that has not taken effect by the reset edge is lost, so a
   command written up to 8 ``clk`` cycles before it may or may not set
   ``COMMAND_ERROR``. The phase is ``IDLE`` after the release either way.
@@ -443,8 +449,8 @@ Resets
   ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low. A transaction in
   progress is abandoned without a response. They stay low until the release edge.
 - Blend states, the staging word and ``ERROR`` return to their reset values.
-- ``quad_ready`` is low from the second ``clk`` cycle after the reset edge until the
-  release edge, and no quad issues over the same span. Quads already issued finish with
+- ``quad_ready`` is low from the second ``clk`` cycle after the reset edge through the
+  first ``clk`` cycle after the release edge, and no quad issues over the same span. Quads already issued finish with
   the state they copied. Queued quads issue after the release, with the reset states.
 - The phase, the tile, a load or flush in progress and the counters are not affected.
   A command whose write completed before the reset edge still takes effect.

@@ -1,0 +1,93 @@
+{
+  "top": "crop",
+  "files": [
+    "rtl/crop_pkg.sv",
+    "rtl/crop.sv",
+    "rtl/crop_axi_regs.sv",
+    "rtl/crop_blend_lane.sv",
+    "rtl/crop_clock_gate.sv",
+    "rtl/crop_control.sv",
+    "rtl/crop_datapath.sv",
+    "rtl/crop_flush.sv",
+    "rtl/crop_input_queue.sv",
+    "rtl/crop_issue.sv",
+    "rtl/crop_lane_select.sv",
+    "rtl/crop_load.sv",
+    "rtl/crop_merge.sv",
+    "rtl/crop_merge_pixel.sv",
+    "rtl/crop_split.sv",
+    "rtl/crop_split_pixel.sv",
+    "rtl/crop_sram_256x64.sv",
+    "rtl/crop_store_access.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "crop_tb",
+    "files": [
+      "tb/crop_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=rates",
+      "+test=pointer",
+      "+test=fold",
+      "+test=commands",
+      "+test=states",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/crop_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/crop_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_quad_cycles",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

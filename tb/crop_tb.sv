@@ -1,0 +1,2112 @@
+// Angelfish-CROP testbench
+
+`timescale 1ns/1ps
+
+module crop_tb;
+
+  import crop_pkg::*;
+
+  // Sizes
+  localparam int BEATS = 1152;
+  localparam int BLEND_OPEN_EDGES = 3;
+  localparam int TILE_SLOTS = 12;
+  localparam int QUAD_SLOTS = 4096;
+  localparam int ALT_SLOTS = 2048;
+  localparam int WORD_SLOTS = 8192;
+  localparam int AXI_SLOTS = 64;
+  localparam int COMMIT_SLOTS = 32;
+  localparam int MAX_ERRORS = 10;
+  localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CMD = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00C;
+  localparam logic [11:0] REG_QUAD_COUNT = 12'h010;
+  localparam logic [11:0] REG_HEAVY_COUNT = 12'h014;
+  localparam logic [11:0] REG_BLEND_CTRL = 12'h100;
+  localparam logic [11:0] REG_BLEND_CONST = 12'h104;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [31:0] CMD_LOAD = 32'h1;
+  localparam logic [31:0] CMD_FLUSH = 32'h2;
+  localparam logic [31:0] POINTER_ERROR = 32'h1;
+  localparam logic [31:0] COMMAND_ERROR = 32'h2;
+
+  // Run options
+  string test_name;
+  string case_name;
+  int seed;
+  real period_ns;
+  longint cycle_limit;
+  int error_count;
+
+  // Clocks and resets
+  logic clk;
+  logic aclk;
+  logic rst_n;
+  logic aresetn;
+  longint cycle;
+  int low_ps;
+  int high_ps;
+
+  // Design ports
+  logic quad_valid;
+  logic quad_ready;
+  logic [155:0] quad_data;
+  logic load_valid;
+  logic load_ready;
+  logic [127:0] load_data;
+  logic flush_valid;
+  logic flush_ready;
+  logic [127:0] flush_data;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  crop dut (
+    .clk(clk),
+    .aclk(aclk),
+    .rst_n(rst_n),
+    .aresetn(aresetn),
+    .quad_valid(quad_valid),
+    .quad_ready(quad_ready),
+    .quad_data(quad_data),
+    .load_valid(load_valid),
+    .load_ready(load_ready),
+    .load_data(load_data),
+    .flush_valid(flush_valid),
+    .flush_ready(flush_ready),
+    .flush_data(flush_data),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case files
+  logic [127:0] tiles [TILE_SLOTS * BEATS];
+  logic [163:0] quads [QUAD_SLOTS];
+  logic [575:0] alts [ALT_SLOTS];
+  logic [31:0] words [WORD_SLOTS];
+
+  // Failure reporting
+  function automatic void fail(string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    error_count++;
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL (%0d errors, stopped)", error_count);
+      $finish;
+    end
+  endfunction
+
+  // Bench random numbers
+  logic [63:0] random_state;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  // Clock generation: aclk rises on every other clk rising edge
+  initial begin
+    clk = 1'b0;
+    aclk = 1'b0;
+    cycle = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(low_ps / 1000.0);
+      clk = 1'b1;
+      aclk = !aclk;
+      cycle = cycle + 1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      $display("ERROR cycle %0d: watchdog, the run did not finish", cycle);
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Engine state. Every port is sampled and driven on the falling edge of
+  // clk, so a transfer on the next rising edge is known when it is driven.
+
+  bit engine_on;
+
+  logic sample_quad_ready;
+  logic sample_load_ready;
+  logic sample_flush_valid;
+  logic [127:0] sample_flush_data;
+  logic sample_awready;
+  logic sample_wready;
+  logic sample_bvalid;
+  logic [1:0] sample_bresp;
+  logic sample_arready;
+  logic sample_rvalid;
+  logic [31:0] sample_rdata;
+  logic [1:0] sample_rresp;
+
+  // Quad driver
+  int quad_next;
+  int quad_end;
+  int quad_gap;
+  bit quad_holding;
+  bit quad_stop_request;
+  longint accept_edge [QUAD_SLOTS];
+  longint last_offer;
+  int blend_accepted;
+
+  // Load driver
+  bit load_active;
+  int load_tile;
+  int load_beat;
+  int load_gap;
+  bit load_holding;
+  bit load_stop_request;
+  longint load_last_edge;
+
+  // Flush monitor
+  bit flush_active;
+  int flush_beat;
+  int flush_ready_percent;
+  bit flush_stalled;
+  logic [127:0] flush_held_data;
+  logic [127:0] flush_capture [BEATS];
+  longint flush_first_edge;
+  longint flush_last_edge;
+
+  // Port windows: an output may be high only while its port is open
+  bit load_allow;
+  longint load_allow_until;
+  longint load_must_from;
+  longint load_must_until;
+  bit load_seen_high;
+  longint load_effect_deadline;
+  bit quad_allow;
+  longint quad_allow_until;
+  longint quad_must_at;
+  longint quad_allow_from;
+  longint quad_late_from;
+  bit quad_idle_check;
+  bit flush_allow;
+  longint flush_allow_until;
+
+  // Resets
+  bit core_reset_request;
+  bit core_release_request;
+  bit core_reset_on_response;
+  int core_reset_delay;
+  longint core_reset_edge;
+  longint core_release_edge;
+  bit axi_reset_request;
+  bit axi_release_request;
+  longint axi_reset_edge;
+  longint axi_release_edge;
+  int axi_reset_hold;
+
+  // AXI4-Lite write requests
+  logic [11:0] wr_address [AXI_SLOTS];
+  logic [31:0] wr_data [AXI_SLOTS];
+  logic [3:0] wr_strobe [AXI_SLOTS];
+  int wr_skew [AXI_SLOTS];
+  logic [1:0] wr_resp [AXI_SLOTS];
+  bit wr_done [AXI_SLOTS];
+  bit wr_lost [AXI_SLOTS];
+  longint wr_take_edge [AXI_SLOTS];
+  longint wr_response_edge [AXI_SLOTS];
+  int wr_queued;
+  int wr_next;
+  int wr_pending;
+  bit wr_presenting;
+  int wr_aw_wait;
+  int wr_w_wait;
+  bit wr_response_seen;
+  bit b_stalled;
+  logic [1:0] b_held_resp;
+  int bready_percent;
+  longint wr_hold_until;
+
+  // AXI4-Lite read requests
+  logic [11:0] rd_address [AXI_SLOTS];
+  logic [31:0] rd_data [AXI_SLOTS];
+  logic [1:0] rd_resp [AXI_SLOTS];
+  bit rd_done [AXI_SLOTS];
+  bit rd_lost [AXI_SLOTS];
+  longint rd_take_edge [AXI_SLOTS];
+  longint rd_response_edge [AXI_SLOTS];
+  int rd_queued;
+  int rd_next;
+  int rd_pending;
+  bit rd_presenting;
+  bit rd_response_seen;
+  bit r_stalled;
+  logic [33:0] r_held;
+  int rready_percent;
+  longint rd_hold_until;
+
+  // State commits seen by quads in flight
+  longint commit_response_edge [COMMIT_SLOTS];
+  longint commit_take_edge [COMMIT_SLOTS];
+
+  // ---------------------------------------------------------------------
+  // Engine steps
+
+  function automatic void sample_outputs();
+    sample_quad_ready = quad_ready;
+    sample_load_ready = load_ready;
+    sample_flush_valid = flush_valid;
+    sample_flush_data = flush_data;
+    sample_awready = s_axi_awready;
+    sample_wready = s_axi_wready;
+    sample_bvalid = s_axi_bvalid;
+    sample_bresp = s_axi_bresp;
+    sample_arready = s_axi_arready;
+    sample_rvalid = s_axi_rvalid;
+    sample_rdata = s_axi_rdata;
+    sample_rresp = s_axi_rresp;
+  endfunction
+
+  function automatic void core_reset_edge_effects(longint reset_edge);
+    core_reset_edge = reset_edge;
+    core_release_edge = NEVER;
+    if (load_allow_until > reset_edge) load_allow_until = reset_edge;
+    if (load_must_until > reset_edge) load_must_until = reset_edge;
+    if (quad_allow_until > reset_edge) quad_allow_until = reset_edge;
+    if (flush_allow_until > reset_edge) flush_allow_until = reset_edge;
+    quad_must_at = NEVER;
+    quad_late_from = NEVER;
+    quad_idle_check = 0;
+    load_effect_deadline = NEVER;
+    flush_stalled = 0;
+  endfunction
+
+  function automatic void core_reset_step();
+    if (core_reset_request) begin
+      core_reset_request = 0;
+      rst_n = 1'b0;
+      core_reset_edge_effects(cycle + 1);
+      $display("[%0d] rst_n asserted, reset edge %0d", cycle, cycle + 1);
+    end else if (core_reset_on_response && sample_bvalid && core_reset_delay > 0) begin
+      core_reset_delay--;
+    end else if (core_reset_on_response && sample_bvalid) begin
+      core_reset_on_response = 0;
+      rst_n = 1'b0;
+      core_reset_edge_effects(cycle + 1);
+      $display("[%0d] rst_n asserted on a command response, reset edge %0d", cycle, cycle + 1);
+    end else if (core_release_request) begin
+      core_release_request = 0;
+      rst_n = 1'b1;
+      core_release_edge = cycle + 1;
+      $display("[%0d] rst_n released, release edge %0d", cycle, cycle + 1);
+    end
+  endfunction
+
+  function automatic void port_checks();
+    bit in_axi_reset;
+
+    // load_ready
+    if (sample_load_ready && !(load_allow && cycle < load_allow_until)) begin
+      fail("load_ready is high outside the LOAD phase");
+    end
+    if (sample_load_ready && !load_seen_high && load_allow && cycle < load_allow_until) begin
+      load_seen_high = 1;
+      load_must_from = cycle;
+      load_effect_deadline = NEVER;
+    end
+    if (!sample_load_ready && cycle >= load_must_from && cycle < load_must_until) begin
+      fail("load_ready dropped before the last beat of the load");
+    end
+    if (!load_seen_high && cycle >= load_effect_deadline) begin
+      fail("LOAD did not open the load port within 8 clk cycles of its response");
+      load_effect_deadline = NEVER;
+    end
+
+    // quad_ready
+    if (sample_quad_ready && !(quad_allow && cycle >= quad_allow_from && cycle < quad_allow_until)) begin
+      fail("quad_ready is high outside the BLEND phase");
+    end
+    in_axi_reset = axi_reset_edge != NEVER && cycle > axi_reset_edge && cycle < axi_release_edge;
+    if (sample_quad_ready && in_axi_reset) begin
+      fail("quad_ready is high while aresetn is asserted");
+    end
+    if (quad_allow && cycle == quad_must_at && !sample_quad_ready) begin
+      fail($sformatf("quad_ready is low in the first cycle of the BLEND phase (last load beat at edge %0d)",
+                     load_last_edge));
+      quad_late_from = cycle;
+    end
+    if (quad_late_from != NEVER && sample_quad_ready) begin
+      $display("  quad_ready rose %0d cycles after the first cycle of the BLEND phase", cycle - quad_late_from);
+      quad_late_from = NEVER;
+    end
+    if (quad_idle_check && quad_late_from == NEVER && quad_allow && cycle >= quad_must_at && cycle < quad_allow_until
+        && !sample_quad_ready && !(axi_reset_edge != NEVER && cycle >= axi_reset_edge
+                                   && cycle < axi_release_edge + 96)) begin
+      if (blend_accepted < 4) begin
+        fail($sformatf("quad_ready is low with %0d quads taken in this BLEND phase", blend_accepted));
+      end else if (cycle - last_offer > 96) begin
+        fail("quad_ready is low although no quad was offered for 96 cycles");
+      end
+    end
+
+    // flush_valid
+    if (sample_flush_valid && !(flush_allow && cycle < flush_allow_until)) begin
+      fail("flush_valid is high outside the FLUSH phase");
+    end
+  endfunction
+
+  function automatic void quad_step();
+    if (quad_stop_request) begin
+      quad_stop_request = 0;
+      quad_holding = 0;
+      quad_end = quad_next;
+    end
+    if (!quad_holding) begin
+      if (quad_next < quad_end && !chance(quad_gap)) begin
+        quad_holding = 1;
+        quad_data = quads[quad_next][155:0];
+      end
+    end
+    quad_valid = quad_holding;
+    if (quad_holding) begin
+      last_offer = cycle;
+    end
+    if (quad_holding && sample_quad_ready) begin
+      accept_edge[quad_next] = cycle + 1;
+      quad_next++;
+      blend_accepted++;
+      quad_holding = 0;
+    end
+  endfunction
+
+  function automatic void load_step();
+    if (load_stop_request) begin
+      load_stop_request = 0;
+      load_holding = 0;
+      load_active = 0;
+    end
+    if (!load_holding) begin
+      if (load_active && load_beat < BEATS && !chance(load_gap)) begin
+        load_holding = 1;
+        load_data = tiles[load_tile * BEATS + load_beat];
+      end
+    end
+    load_valid = load_holding;
+    if (load_holding && sample_load_ready) begin
+      load_holding = 0;
+      load_beat++;
+      if (load_beat == BEATS) begin
+        load_active = 0;
+        load_last_edge = cycle + 1;
+        load_allow_until = cycle + 1;
+        load_must_until = cycle + 1;
+        // The phase becomes BLEND on the third edge after the last beat's edge.
+        quad_allow = 1;
+        quad_allow_until = NEVER;
+        quad_allow_from = cycle + 1 + BLEND_OPEN_EDGES;
+        quad_must_at = cycle + 1 + BLEND_OPEN_EDGES;
+        quad_idle_check = 1;
+        blend_accepted = 0;
+      end
+    end
+  endfunction
+
+  function automatic void flush_step();
+    if (flush_stalled) begin
+      if (!sample_flush_valid) begin
+        fail("flush_valid dropped while flush_ready was low");
+      end else if (sample_flush_data !== flush_held_data) begin
+        fail("flush_data changed while flush_ready was low");
+      end
+    end
+    flush_ready = flush_active ? chance(flush_ready_percent) : 1'b1;
+    if (sample_flush_valid && flush_ready && flush_allow && cycle < flush_allow_until) begin
+      if (!flush_active) begin
+        fail("flush beat after the last beat of the tile");
+      end else begin
+        if (flush_beat == 0) begin
+          flush_first_edge = cycle + 1;
+        end
+        flush_capture[flush_beat] = sample_flush_data;
+        flush_beat++;
+        if (flush_beat == BEATS) begin
+          flush_active = 0;
+          flush_last_edge = cycle + 1;
+          flush_allow_until = cycle + 1;
+        end
+      end
+    end
+    flush_stalled = sample_flush_valid && !flush_ready;
+    flush_held_data = sample_flush_data;
+  endfunction
+
+  function automatic void axi_step();
+    longint next_edge;
+    bit b_take;
+    bit aw_take;
+    bit w_take;
+    bit r_take;
+    bit ar_take;
+    bit had_write;
+    bit had_read;
+    int slot;
+
+    next_edge = cycle + 1;
+
+    // Reset assertion and release happen on aclk edges
+    if (axi_reset_request) begin
+      axi_reset_request = 0;
+      aresetn = 1'b0;
+      axi_reset_edge = next_edge;
+      axi_release_edge = NEVER;
+      axi_reset_hold = 2;
+      $display("[%0d] aresetn asserted, reset edge %0d", cycle, next_edge);
+    end else if (axi_release_request) begin
+      axi_release_request = 0;
+      aresetn = 1'b1;
+      axi_release_edge = next_edge;
+      $display("[%0d] aresetn released, release edge %0d", cycle, next_edge);
+    end
+
+    // Outputs stay low from the cycle after the reset next_edge to the release next_edge
+    if (axi_reset_edge != NEVER && cycle > axi_reset_edge && cycle < axi_release_edge) begin
+      if (sample_awready || sample_wready || sample_bvalid || sample_arready || sample_rvalid) begin
+        fail($sformatf("AXI4-Lite handshake output high during aresetn (aw %0d w %0d b %0d ar %0d r %0d)",
+                       sample_awready, sample_wready, sample_bvalid, sample_arready, sample_rvalid));
+      end
+    end
+
+    // Write response
+    if (b_stalled) begin
+      if (!sample_bvalid) fail("s_axi_bvalid dropped before s_axi_bready");
+      else if (sample_bresp !== b_held_resp) fail("s_axi_bresp changed while stalled");
+    end
+    if (sample_bvalid && wr_pending < 0 && !b_stalled) begin
+      fail("s_axi_bvalid with no write outstanding");
+    end
+    if (sample_bvalid && wr_pending >= 0 && !wr_response_seen) begin
+      wr_response_seen = 1;
+      wr_response_edge[wr_pending % AXI_SLOTS] = cycle - 1;
+    end
+    s_axi_bready = chance(bready_percent);
+    b_take = sample_bvalid && s_axi_bready;
+    b_stalled = sample_bvalid && !s_axi_bready;
+    b_held_resp = sample_bresp;
+
+    // Read response
+    if (r_stalled) begin
+      if (!sample_rvalid) fail("s_axi_rvalid dropped before s_axi_rready");
+      else if ({sample_rresp, sample_rdata} !== r_held) fail("s_axi_rdata or s_axi_rresp changed while stalled");
+    end
+    if (sample_rvalid && rd_pending < 0 && !r_stalled) begin
+      fail("s_axi_rvalid with no read outstanding");
+    end
+    if (sample_rvalid && rd_pending >= 0 && !rd_response_seen) begin
+      rd_response_seen = 1;
+      rd_response_edge[rd_pending % AXI_SLOTS] = cycle - 1;
+    end
+    s_axi_rready = chance(rready_percent);
+    r_take = sample_rvalid && s_axi_rready;
+    r_stalled = sample_rvalid && !s_axi_rready;
+    r_held = {sample_rresp, sample_rdata};
+
+    // Master drops its valids once it has seen the reset for a while
+    if (!aresetn && axi_reset_hold > 0) begin
+      axi_reset_hold--;
+    end else if (!aresetn) begin
+      if (wr_presenting) begin
+        wr_lost[wr_next % AXI_SLOTS] = 1;
+        wr_next++;
+        wr_presenting = 0;
+      end
+      if (rd_presenting) begin
+        rd_lost[rd_next % AXI_SLOTS] = 1;
+        rd_next++;
+        rd_presenting = 0;
+      end
+    end
+
+    // Write address and data
+    if (!wr_presenting && aresetn && wr_next < wr_queued && next_edge > wr_hold_until) begin
+      slot = wr_next % AXI_SLOTS;
+      wr_presenting = 1;
+      wr_aw_wait = wr_skew[slot] < 0 ? -wr_skew[slot] : 0;
+      wr_w_wait = wr_skew[slot] > 0 ? wr_skew[slot] : 0;
+      s_axi_awaddr = wr_address[slot];
+      s_axi_wdata = wr_data[slot];
+      s_axi_wstrb = wr_strobe[slot];
+    end
+    if (wr_presenting) begin
+      s_axi_awvalid = wr_aw_wait == 0;
+      s_axi_wvalid = wr_w_wait == 0;
+      if (wr_aw_wait > 0) wr_aw_wait--;
+      if (wr_w_wait > 0) wr_w_wait--;
+    end else begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+    end
+    aw_take = s_axi_awvalid && sample_awready;
+    w_take = s_axi_wvalid && sample_wready;
+    if (aw_take != w_take) begin
+      fail($sformatf("write address and data taken on different edges (aw %0d w %0d)", aw_take, w_take));
+    end
+
+    // Read address
+    if (!rd_presenting && aresetn && rd_next < rd_queued && next_edge > rd_hold_until) begin
+      rd_presenting = 1;
+      s_axi_araddr = rd_address[rd_next % AXI_SLOTS];
+    end
+    s_axi_arvalid = rd_presenting;
+    ar_take = s_axi_arvalid && sample_arready;
+
+    // Retire responses, then take new requests
+    had_write = wr_pending >= 0;
+    had_read = rd_pending >= 0;
+    if (b_take && wr_pending >= 0) begin
+      slot = wr_pending % AXI_SLOTS;
+      wr_resp[slot] = sample_bresp;
+      wr_done[slot] = 1;
+      wr_pending = -1;
+    end
+    if (r_take && rd_pending >= 0) begin
+      slot = rd_pending % AXI_SLOTS;
+      rd_data[slot] = sample_rdata;
+      rd_resp[slot] = sample_rresp;
+      rd_done[slot] = 1;
+      rd_pending = -1;
+    end
+    if (aw_take || w_take) begin
+      if (had_write && !b_take) fail("write taken while a write response is pending");
+      slot = wr_next % AXI_SLOTS;
+      wr_take_edge[slot] = next_edge;
+      wr_pending = wr_next;
+      wr_response_seen = 0;
+      wr_next++;
+      wr_presenting = 0;
+    end
+    if (ar_take) begin
+      if (had_read && !r_take) fail("read taken while a read response is pending");
+      slot = rd_next % AXI_SLOTS;
+      rd_take_edge[slot] = next_edge;
+      rd_pending = rd_next;
+      rd_response_seen = 0;
+      rd_next++;
+      rd_presenting = 0;
+    end
+
+    // A reset next_edge abandons every transaction in progress
+    if (next_edge == axi_reset_edge) begin
+      if (wr_pending >= 0) begin
+        wr_lost[wr_pending % AXI_SLOTS] = 1;
+        wr_pending = -1;
+      end
+      if (rd_pending >= 0) begin
+        rd_lost[rd_pending % AXI_SLOTS] = 1;
+        rd_pending = -1;
+      end
+      b_stalled = 0;
+      r_stalled = 0;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (engine_on) begin
+      sample_outputs();
+      core_reset_step();
+      port_checks();
+      quad_step();
+      load_step();
+      flush_step();
+      if (!aclk) begin
+        axi_step();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Waiting
+
+  task automatic tick(int count = 1);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // AXI4-Lite requests
+
+  task automatic write_post(input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, input int skew, output int id);
+    int slot;
+    @(posedge clk);
+    id = wr_queued;
+    slot = id % AXI_SLOTS;
+    wr_address[slot] = address;
+    wr_data[slot] = data;
+    wr_strobe[slot] = strobe;
+    wr_skew[slot] = skew;
+    wr_done[slot] = 0;
+    wr_lost[slot] = 0;
+    wr_resp[slot] = 2'b11;
+    wr_take_edge[slot] = NEVER;
+    wr_response_edge[slot] = NEVER;
+    wr_queued++;
+  endtask
+
+  task automatic write_wait(input int id, output logic [1:0] resp);
+    int slot;
+    int waited;
+    slot = id % AXI_SLOTS;
+    waited = 0;
+    while (!wr_done[slot] && !wr_lost[slot]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("write to 0x%03h got no response", wr_address[slot]));
+        resp = 2'b11;
+        return;
+      end
+    end
+    resp = wr_lost[slot] ? 2'b11 : wr_resp[slot];
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF, input logic [1:0] expect_resp = OKAY);
+    int id;
+    logic [1:0] resp;
+    write_post(address, data, strobe, 0, id);
+    write_wait(id, resp);
+    if (resp !== expect_resp) begin
+      fail($sformatf("write 0x%08h to 0x%03h (strobe %b) answered %b, expected %b",
+                     data, address, strobe, resp, expect_resp));
+    end
+  endtask
+
+  task automatic read_post(input logic [11:0] address, output int id);
+    int slot;
+    @(posedge clk);
+    id = rd_queued;
+    slot = id % AXI_SLOTS;
+    rd_address[slot] = address;
+    rd_done[slot] = 0;
+    rd_lost[slot] = 0;
+    rd_resp[slot] = 2'b11;
+    rd_take_edge[slot] = NEVER;
+    rd_response_edge[slot] = NEVER;
+    rd_queued++;
+  endtask
+
+  task automatic read_wait(input int id, output logic [31:0] data, output logic [1:0] resp);
+    int slot;
+    int waited;
+    slot = id % AXI_SLOTS;
+    waited = 0;
+    while (!rd_done[slot] && !rd_lost[slot]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("read of 0x%03h got no response", rd_address[slot]));
+        data = 0;
+        resp = 2'b11;
+        return;
+      end
+    end
+    data = rd_data[slot];
+    resp = rd_lost[slot] ? 2'b11 : rd_resp[slot];
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    int id;
+    logic [1:0] resp;
+    read_post(address, id);
+    read_wait(id, data, resp);
+    if (resp !== OKAY) begin
+      fail($sformatf("read of 0x%03h answered %b", address, resp));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF, input logic [1:0] expect_resp = OKAY);
+    int id;
+    logic [31:0] data;
+    logic [1:0] resp;
+    read_post(address, id);
+    read_wait(id, data, resp);
+    if (resp !== expect_resp) begin
+      fail($sformatf("read of 0x%03h answered %b, expected %b", address, resp, expect_resp));
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_status(input int phase, input int busy = -1);
+    logic [31:0] mask;
+    logic [31:0] expected;
+    mask = 32'hFFFF_FFFB;
+    expected = phase;
+    if (busy >= 0) begin
+      mask = 32'hFFFF_FFFF;
+      expected = expected | (busy << 2);
+    end
+    expect_register(REG_STATUS, expected, mask);
+  endtask
+
+  task automatic expect_error(input logic [31:0] expected);
+    expect_register(REG_ERROR, expected);
+  endtask
+
+  task automatic clear_errors();
+    write_register(REG_ERROR, 32'h3);
+    expect_register(REG_ERROR, 32'h0);
+  endtask
+
+  // Wait until STATUS shows no quad queued or in flight
+  task automatic wait_not_busy(input int limit = 2000);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    do begin
+      read_register(REG_STATUS, data);
+      if (cycle - start > limit) begin
+        fail("STATUS busy did not clear");
+        return;
+      end
+    end while (data[2]);
+  endtask
+
+  // Program one blend state: control to the staging word, then commit with the constant
+  task automatic program_state(input int n, input logic [31:0] control, input logic [31:0] constant);
+    write_register(REG_BLEND_CTRL + 12'(8 * n), control);
+    write_register(REG_BLEND_CONST + 12'(8 * n), constant);
+  endtask
+
+  task automatic check_state(input int n, input logic [31:0] control, input logic [31:0] constant);
+    expect_register(REG_BLEND_CTRL + 12'(8 * n), control & 32'h000F_FFFF);
+    expect_register(REG_BLEND_CONST + 12'(8 * n), constant);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Commands, load, quads and flush
+
+  function automatic void expect_load_open();
+    load_allow = 1;
+    load_allow_until = NEVER;
+    load_must_from = NEVER;
+    load_must_until = NEVER;
+    load_seen_high = 0;
+    load_effect_deadline = NEVER;
+  endfunction
+
+  task automatic command_load();
+    int id;
+    logic [1:0] resp;
+    expect_load_open();
+    write_post(REG_CMD, CMD_LOAD, 4'hF, 0, id);
+    write_wait(id, resp);
+    if (resp !== OKAY) fail($sformatf("LOAD command answered %b", resp));
+    load_effect_deadline = wr_response_edge[id % AXI_SLOTS] + 8;
+  endtask
+
+  task automatic start_load(input int tile, input int gap);
+    @(posedge clk);
+    load_tile = tile;
+    load_beat = 0;
+    load_gap = gap;
+    load_active = 1;
+  endtask
+
+  task automatic run_load(input int tile, input int gap);
+    longint start;
+    start_load(tile, gap);
+    start = cycle;
+    while (load_active) begin
+      @(posedge clk);
+      if (cycle - start > 20 * BEATS) begin
+        fail($sformatf("load stalled at beat %0d", load_beat));
+        load_stop_request = 1;
+        tick(2);
+        return;
+      end
+    end
+    $display("[%0d] tile %0d loaded", cycle, tile);
+  endtask
+
+  task automatic command_flush(input int ready_percent);
+    int id;
+    logic [1:0] resp;
+    flush_beat = 0;
+    flush_first_edge = NEVER;
+    flush_last_edge = NEVER;
+    flush_ready_percent = ready_percent;
+    flush_allow = 1;
+    flush_allow_until = NEVER;
+    quad_idle_check = 0;
+    flush_active = 1;
+    write_post(REG_CMD, CMD_FLUSH, 4'hF, 0, id);
+    write_wait(id, resp);
+    if (resp !== OKAY) fail($sformatf("FLUSH command answered %b", resp));
+    if (quad_allow_until > wr_response_edge[id % AXI_SLOTS] + 8) begin
+      quad_allow_until = wr_response_edge[id % AXI_SLOTS] + 8;
+    end
+  endtask
+
+  task automatic wait_flush();
+    longint start;
+    start = cycle;
+    while (flush_active) begin
+      @(posedge clk);
+      if (cycle - start > 40 * BEATS) begin
+        fail($sformatf("flush stalled at beat %0d", flush_beat));
+        flush_active = 0;
+        return;
+      end
+    end
+    $display("[%0d] tile flushed", cycle);
+  endtask
+
+  task automatic send_quads(input int first, input int count, input int gap);
+    longint start;
+    longint limit;
+    @(posedge clk);
+    quad_gap = gap;
+    quad_next = first;
+    quad_end = first + count;
+    start = cycle;
+    limit = 64 + count * (12 + gap);
+    while (quad_next < quad_end) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("quad %0d was not taken", quad_next));
+        quad_stop_request = 1;
+        tick(2);
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_quads(input int first, input int count, input int gap);
+    @(posedge clk);
+    quad_gap = gap;
+    quad_next = first;
+    quad_end = first + count;
+  endtask
+
+  task automatic stop_quads();
+    @(posedge clk);
+    quad_stop_request = 1;
+    tick(2);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tile comparison, one quad address at a time
+
+  function automatic logic [575:0] record_of(input int address, input bit from_flush, input int tile);
+    logic [575:0] record;
+    logic [127:0] beat;
+    int group;
+    int half;
+    group = address / 2;
+    half = address % 2;
+    beat = from_flush ? flush_capture[9 * group] : tiles[tile * BEATS + 9 * group];
+    record[575:512] = beat[64 * half +: 64];
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      beat = from_flush ? flush_capture[9 * group + 1 + 4 * half + pixel] : tiles[tile * BEATS + 9 * group + 1 + 4 * half + pixel];
+      record[128 * pixel +: 128] = beat;
+    end
+    return record;
+  endfunction
+
+  function automatic string show_record(input logic [575:0] record);
+    return $sformatf("pointer %016h colors %032h %032h %032h %032h", record[575:512],
+                     record[127:0], record[255:128], record[383:256], record[511:384]);
+  endfunction
+
+  // Windows: quads whose state the specification leaves open
+  int window_count;
+  int window_base;
+  bit window_address [256];
+
+  function automatic int window_word(int window, int field);
+    return words[window_base + 6 * window + field];
+  endfunction
+
+  function automatic void compare_tile(input int expect_tile, input int first_quad, input int last_quad);
+    int mismatches;
+    logic [575:0] seen;
+    logic [575:0] expected;
+    for (int address = 0; address < 256; address++) begin
+      window_address[address] = 0;
+    end
+    for (int window = 0; window < window_count; window++) begin
+      if (window_word(window, 1) >= first_quad && window_word(window, 1) < last_quad) begin
+        window_address[window_word(window, 0)] = 1;
+      end
+    end
+    mismatches = 0;
+    for (int address = 0; address < 256; address++) begin
+      if (!window_address[address]) begin
+        seen = record_of(address, 1, 0);
+        expected = record_of(address, 0, expect_tile);
+        if (seen !== expected) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            $display("  quad address %0d seen     %s", address, show_record(seen));
+            $display("  quad address %0d expected %s", address, show_record(expected));
+          end
+        end
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("flushed tile differs from the model at %0d quad addresses", mismatches));
+    end
+    check_windows(first_quad, last_quad);
+  endfunction
+
+  // A window quad may use any version of its state that is not older than
+  // every commit answered before it was taken, and versions never go back
+  // along the order of acceptance.
+  function automatic void check_windows(input int first_quad, input int last_quad);
+    int previous [8];
+    int chosen;
+    int group;
+    int kind;
+    int quad;
+    int versions;
+    int lower;
+    int upper;
+    int counts [8];
+    logic [575:0] seen;
+    string summary;
+    for (int g = 0; g < 8; g++) begin
+      previous[g] = 0;
+    end
+    for (int v = 0; v < 8; v++) begin
+      counts[v] = 0;
+    end
+    for (int window = 0; window < window_count; window++) begin
+      quad = window_word(window, 1);
+      if (quad < first_quad || quad >= last_quad) continue;
+      versions = window_word(window, 3);
+      kind = window_word(window, 4);
+      group = window_word(window, 5);
+      seen = record_of(window_word(window, 0), 1, 0);
+      if (kind == 1) begin
+        lower = accept_edge[quad] != NEVER ? 1 : 0;
+        upper = lower;
+      end else begin
+        lower = previous[group];
+        upper = versions - 1;
+        for (int v = 1; v < versions; v++) begin
+          if (accept_edge[quad] == NEVER) begin
+            fail($sformatf("window quad %0d was never taken", quad));
+          end else begin
+            if (commit_response_edge[8 * group + v] < accept_edge[quad] && lower < v) lower = v;
+            if (commit_take_edge[8 * group + v] > accept_edge[quad] + 64 && upper >= v) upper = v - 1;
+          end
+        end
+      end
+      chosen = -1;
+      for (int v = lower; v <= upper; v++) begin
+        if (chosen < 0 && seen === alts[window_word(window, 2) + v]) chosen = v;
+      end
+      if (chosen < 0) begin
+        fail($sformatf("window quad %0d at address %0d matches no allowed version (%0d to %0d)",
+                       quad, window_word(window, 0), lower, upper));
+        $display("  seen %s", show_record(seen));
+        for (int v = 0; v < versions; v++) begin
+          $display("  v%0d   %s", v, show_record(alts[window_word(window, 2) + v]));
+        end
+      end else begin
+        if (kind == 0) previous[group] = chosen;
+        counts[chosen]++;
+      end
+    end
+    summary = "";
+    for (int v = 0; v < 8; v++) begin
+      if (counts[v] > 0) summary = {summary, $sformatf(" v%0d:%0d", v, counts[v])};
+    end
+    if (summary != "") $display("[%0d] window quads by version:%s", cycle, summary);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Sessions: load, batches of quads under their blend states, flush
+
+  int session_count;
+  int session_table;
+  int param_base;
+
+  function automatic int session_word(int session, int index);
+    return words[words[session_table + session] + index];
+  endfunction
+
+  function automatic int batch_offset(int session, int batch);
+    return 4 + batch * 33;
+  endfunction
+
+  function automatic int session_quads(int session);
+    int total;
+    total = 0;
+    for (int batch = 0; batch < session_word(session, 3); batch++) begin
+      total += session_word(session, batch_offset(session, batch));
+    end
+    return total;
+  endfunction
+
+  function automatic int session_heavy(int session);
+    int total;
+    int first;
+    first = session_word(session, 2);
+    total = 0;
+    for (int quad = first; quad < first + session_quads(session); quad++) begin
+      total += quads[quad][156];
+    end
+    return total;
+  endfunction
+
+  task automatic program_batch(input int session, input int batch);
+    int offset;
+    offset = batch_offset(session, batch) + 1;
+    for (int n = 0; n < 16; n++) begin
+      program_state(n, session_word(session, offset + 2 * n), session_word(session, offset + 2 * n + 1));
+    end
+  endtask
+
+  task automatic session_load(input int session, input int gap);
+    $display("[%0d] session %0d: load tile %0d", cycle, session, session_word(session, 0));
+    program_batch(session, 0);
+    command_load();
+    expect_register(REG_QUAD_COUNT, 0);
+    expect_register(REG_HEAVY_COUNT, 0);
+    run_load(session_word(session, 0), gap);
+  endtask
+
+  task automatic session_blend(input int session, input int gap);
+    int quad;
+    int count;
+    quad = session_word(session, 2);
+    for (int batch = 0; batch < session_word(session, 3); batch++) begin
+      count = session_word(session, batch_offset(session, batch));
+      if (batch > 0) begin
+        wait_not_busy();
+        program_batch(session, batch);
+      end
+      send_quads(quad, count, gap);
+      quad += count;
+    end
+  endtask
+
+  task automatic session_flush(input int session, input int ready_percent);
+    int first;
+    first = session_word(session, 2);
+    wait_not_busy();
+    expect_status(2, 0);
+    expect_register(REG_QUAD_COUNT, session_quads(session));
+    expect_register(REG_HEAVY_COUNT, session_heavy(session));
+    command_flush(ready_percent);
+    wait_flush();
+    compare_tile(session_word(session, 1), first, first + session_quads(session));
+    expect_status(0, 0);
+  endtask
+
+  task automatic run_session(input int session, input int quad_gap_percent, input int load_gap_percent,
+                             input int flush_percent);
+    session_load(session, load_gap_percent);
+    session_blend(session, quad_gap_percent);
+    session_flush(session, flush_percent);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Rates: acceptance intervals with the queue full follow the issue
+  // intervals of the quads a fixed number of places ahead
+
+  function automatic int match_intervals(input int first, input int count, input int skip, input string label);
+    int best_shift;
+    int best_errors;
+    int errors;
+    longint interval;
+    best_shift = -1;
+    best_errors = count;
+    for (int shift = 2; shift <= 8; shift++) begin
+      errors = 0;
+      for (int i = skip; i < count - 1; i++) begin
+        interval = accept_edge[first + i + 1] - accept_edge[first + i];
+        if (interval != longint'(quads[first + i - shift][163:160])) errors++;
+      end
+      if (errors < best_errors) begin
+        best_errors = errors;
+        best_shift = shift;
+      end
+    end
+    if (best_errors != 0) begin
+      fail($sformatf("%s: acceptance intervals differ from the issue rates at %0d places", label, best_errors));
+      for (int i = skip; i < count - 1 && i < skip + 400; i++) begin
+        interval = accept_edge[first + i + 1] - accept_edge[first + i];
+        if (interval != longint'(quads[first + i - best_shift][163:160])) begin
+          $display("  quad %0d taken %0d cycles after quad %0d, expected %0d (quad %0d %s, %0d places ahead)",
+                   first + i + 1, interval, first + i, quads[first + i - best_shift][163:160],
+                   first + i - best_shift, quads[first + i - best_shift][156] ? "heavy" : "light", best_shift);
+          break;
+        end
+      end
+      return -1;
+    end
+    $display("[%0d] %s: %0d intervals match the issue rates, %0d quads between port and issue",
+             cycle, label, count - 1 - skip, best_shift);
+    return best_shift;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    int first;
+    int light_count;
+    int stream_first;
+    int stream_count;
+    int shift;
+    int window_first;
+    int window_last;
+    longint longest;
+    longint interval;
+    real quad_cycles;
+
+    first = session_word(0, 2);
+    light_count = words[param_base + 0];
+    stream_first = words[param_base + 1];
+    stream_count = words[param_base + 2];
+
+    session_load(0, 0);
+    send_quads(first, session_quads(0), 0);
+    shift = match_intervals(first, session_quads(0), 10, "workload");
+
+    // Cycles per quad in the steady window of the light stream
+    window_first = first + 16;
+    window_last = first + light_count - 16;
+    quad_cycles = real'(accept_edge[window_last] - accept_edge[window_first]) / real'(window_last - window_first);
+    $display("FIGURE quad_cycles %0.2f", quad_cycles);
+    if (quad_cycles != 2.0) begin
+      fail($sformatf("light quads are taken every %0.2f cycles, expected 2", quad_cycles));
+    end
+
+    // Read-modify-write intervals of the same-address stream, queue full
+    longest = 0;
+    if (shift > 0) begin
+      for (int i = stream_first + shift + 1; i < stream_first + stream_count - 1; i++) begin
+        interval = accept_edge[i + 1] - accept_edge[i];
+        if (interval > longest) longest = interval;
+        if (quads[i - shift][156] && interval != 10) begin
+          fail($sformatf("quad %0d taken %0d cycles after the heavy quad ahead, expected 10", i + 1, interval));
+        end
+        if (!quads[i - shift][156] && interval != 8) begin
+          fail($sformatf("quad %0d taken %0d cycles after the light quad ahead, expected 8", i + 1, interval));
+        end
+      end
+    end
+    $display("FIGURE rmw_cycles %0d", longest);
+    if (longest != 10) begin
+      fail($sformatf("longest read-modify-write interval is %0d cycles, expected 10", longest));
+    end
+
+    session_flush(0, 100);
+  endtask
+
+  task automatic test_rates();
+    int first;
+    int segments;
+    int segment_first;
+    int segment_count;
+    real average;
+    first = session_word(0, 2);
+    session_load(0, 0);
+    send_quads(first, session_quads(0), 0);
+    void'(match_intervals(first, session_quads(0), 10, "rates"));
+    segments = words[param_base];
+    for (int segment = 0; segment < segments; segment++) begin
+      segment_first = words[param_base + 1 + 2 * segment];
+      segment_count = words[param_base + 2 + 2 * segment];
+      average = real'(accept_edge[segment_first + segment_count - 1] - accept_edge[segment_first + 8])
+                / real'(segment_count - 9);
+      $display("[%0d] segment %0d: quads %0d to %0d, %0.2f cycles per quad", cycle, segment, segment_first,
+               segment_first + segment_count - 1, average);
+    end
+    session_flush(0, 100);
+    for (int session = 1; session < session_count; session++) begin
+      run_session(session, 10 * session, 5, 70);
+    end
+  endtask
+
+  task automatic test_pointer();
+    for (int session = 0; session < session_count; session++) begin
+      session_load(session, session == 0 ? 30 : 0);
+      tick(16);
+      expect_error(words[param_base + session] ? POINTER_ERROR : 32'h0);
+      if (session == 0) begin
+        // Clear by writing one only
+        write_register(REG_ERROR, 32'h0);
+        expect_error(POINTER_ERROR);
+        write_register(REG_ERROR, 32'hFFFF_FFFE);
+        expect_error(POINTER_ERROR);
+        write_register(REG_ERROR, 32'h1, 4'b1110);
+        expect_error(POINTER_ERROR);
+        write_register(REG_ERROR, 32'h1, 4'b0001);
+        expect_error(32'h0);
+      end else begin
+        clear_errors();
+      end
+      session_blend(session, 0);
+      session_flush(session, session == 0 ? 40 : 100);
+      expect_error(32'h0);
+    end
+  endtask
+
+  task automatic test_fold();
+    run_session(0, 0, 0, 100);
+  endtask
+
+  task automatic test_random();
+    int gap;
+    for (int session = 0; session < session_count; session++) begin
+      bready_percent = 40 + random32() % 61;
+      rready_percent = 40 + random32() % 61;
+      gap = session == 0 ? 0 : random32() % 60;
+      run_session(session, gap, random32() % 40, 20 + random32() % 81);
+    end
+  endtask
+
+  // Commands in every phase, back to back
+  task automatic bad_command(input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    write_register(REG_CMD, data, strobe);
+    tick(16);
+    expect_error(COMMAND_ERROR);
+    clear_errors();
+  endtask
+
+  task automatic test_commands();
+    int first;
+    int id_first;
+    int id_second;
+    logic [1:0] resp;
+    int count;
+    int heavy;
+    logic [31:0] data;
+
+    // IDLE: only LOAD is legal
+    expect_status(0, 0);
+    expect_error(0);
+    bad_command(CMD_FLUSH);
+    bad_command(32'h3);
+    bad_command(32'hFFFF_FFFE);
+    write_register(REG_CMD, CMD_LOAD, 4'b1110);
+    write_register(REG_CMD, 32'h0);
+    write_register(REG_CMD, 32'h0000_0100);
+    tick(16);
+    expect_status(0, 0);
+    expect_error(0);
+    expect_register(REG_CMD, 0);
+
+    // LOAD twice back to back: the second meets the LOAD phase
+    program_batch(0, 0);
+    expect_load_open();
+    write_post(REG_CMD, CMD_LOAD, 4'hF, 2, id_first);
+    write_post(REG_CMD, CMD_LOAD, 4'hF, -1, id_second);
+    write_wait(id_first, resp);
+    if (resp !== OKAY) fail("first LOAD answered an error");
+    load_effect_deadline = wr_response_edge[id_first % AXI_SLOTS] + 8;
+    write_wait(id_second, resp);
+    if (resp !== OKAY) fail("second LOAD answered an error");
+    tick(16);
+    expect_status(1, 0);
+    expect_error(COMMAND_ERROR);
+    clear_errors();
+
+    // LOAD: FLUSH and LOAD are errors, before and during the load
+    bad_command(CMD_FLUSH);
+    fork
+      run_load(session_word(0, 0), 50);
+      begin
+        tick(300);
+        bad_command(CMD_LOAD);
+        bad_command(CMD_FLUSH);
+        expect_status(1, 0);
+      end
+    join
+    tick(4);
+    expect_status(2, 0);
+
+    // BLEND: LOAD is an error; each quad counts once
+    bad_command(CMD_LOAD);
+    first = session_word(0, 2);
+    count = 0;
+    heavy = 0;
+    for (int i = 0; i < 6; i++) begin
+      tick(i % 3);
+      send_quads(first + i, 1, 0);
+      count++;
+      heavy += quads[first + i][156];
+      wait_not_busy();
+      expect_register(REG_QUAD_COUNT, count);
+      expect_register(REG_HEAVY_COUNT, heavy);
+    end
+
+    // Busy while a same-address stream is queued
+    start_quads(first + 6, 8, 0);
+    tick(8);
+    expect_status(2, 1);
+    while (quad_next < quad_end) tick();
+    wait_not_busy();
+    count += 8;
+    for (int i = 6; i < 14; i++) heavy += quads[first + i][156];
+    expect_register(REG_QUAD_COUNT, count);
+    expect_register(REG_HEAVY_COUNT, heavy);
+
+    // FLUSH with quads still arriving, then FLUSH again back to back
+    start_quads(first + 14, session_quads(0) - 14, 0);
+    tick(20);
+    flush_beat = 0;
+    flush_first_edge = NEVER;
+    flush_ready_percent = 0;
+    flush_allow = 1;
+    flush_allow_until = NEVER;
+    quad_idle_check = 0;
+    flush_active = 1;
+    write_post(REG_CMD, CMD_FLUSH, 4'hF, 0, id_first);
+    write_post(REG_CMD, CMD_FLUSH, 4'hF, 0, id_second);
+    write_wait(id_first, resp);
+    if (resp !== OKAY) fail("FLUSH answered an error");
+    if (quad_allow_until > wr_response_edge[id_first % AXI_SLOTS] + 8) begin
+      quad_allow_until = wr_response_edge[id_first % AXI_SLOTS] + 8;
+    end
+    write_wait(id_second, resp);
+    wait_until_cycle(wr_response_edge[id_first % AXI_SLOTS] + 10);
+    stop_quads();
+    $display("[%0d] %0d quads taken around the FLUSH command", cycle, quad_next - (first + 14));
+    tick(16);
+    expect_error(COMMAND_ERROR);
+    clear_errors();
+
+    // FLUSH: LOAD and FLUSH are errors while beats are held back
+    expect_status(3);
+    bad_command(CMD_LOAD);
+    bad_command(CMD_FLUSH);
+    expect_status(3);
+    flush_ready_percent = 60;
+    wait_flush();
+    compare_tile(session_word(0, 1), first, first + session_quads(0));
+    expect_status(0, 0);
+
+    // IDLE again: LOAD and FLUSH back to back
+    program_batch(1, 0);
+    expect_load_open();
+    write_post(REG_CMD, CMD_LOAD, 4'hF, 0, id_first);
+    write_post(REG_CMD, CMD_FLUSH, 4'hF, 0, id_second);
+    write_wait(id_first, resp);
+    load_effect_deadline = wr_response_edge[id_first % AXI_SLOTS] + 8;
+    write_wait(id_second, resp);
+    tick(16);
+    expect_error(COMMAND_ERROR);
+    clear_errors();
+    expect_register(REG_QUAD_COUNT, 0);
+    expect_register(REG_HEAVY_COUNT, 0);
+    run_load(session_word(1, 0), 0);
+    session_blend(1, 20);
+    session_flush(1, 100);
+    read_register(REG_ERROR, data);
+    if (data !== 0) fail($sformatf("ERROR reads 0x%08h at the end", data));
+  endtask
+
+  // Blend-state registers and rewrites with quads in flight
+  task automatic commit_writer(input int first_commit, input int commits);
+    int id_control;
+    int id_constant;
+    logic [1:0] resp;
+    int offset;
+    int group;
+    int version;
+    for (int commit = first_commit; commit < first_commit + commits; commit++) begin
+      offset = param_base + 8 + 6 * commit;
+      while (quad_next < words[offset]) tick();
+      group = words[offset + 4];
+      version = words[offset + 5];
+      write_post(REG_BLEND_CTRL + 12'(8 * words[offset + 1]), words[offset + 2], 4'hF, 0, id_control);
+      write_post(REG_BLEND_CONST + 12'(8 * words[offset + 1]), words[offset + 3], 4'hF, 0, id_constant);
+      write_wait(id_control, resp);
+      write_wait(id_constant, resp);
+      commit_response_edge[8 * group + version] = wr_response_edge[id_constant % AXI_SLOTS];
+      commit_take_edge[8 * group + version] = wr_take_edge[id_constant % AXI_SLOTS];
+      $display("[%0d] state %0d version %0d committed, response edge %0d", cycle, words[offset + 1], version,
+               commit_response_edge[8 * group + version]);
+    end
+  endtask
+
+  task automatic test_states();
+    logic [31:0] staging;
+    logic [31:0] value;
+    int first;
+    int count;
+    int commits;
+    int id_write;
+    int id_read;
+    logic [1:0] resp;
+    logic [31:0] data;
+
+    // Reset values
+    for (int n = 0; n < 16; n++) begin
+      check_state(n, 32'h101, 32'h0);
+    end
+
+    // The staging word is shared and only a constant write commits it
+    write_register(REG_BLEND_CTRL + 12'h010, 32'h000A_5C3E);
+    expect_register(REG_BLEND_CTRL + 12'h010, 32'h101);
+    write_register(REG_BLEND_CONST + 12'h028, 32'hC0FF_EE11);
+    check_state(5, 32'h000A_5C3E, 32'hC0FF_EE11);
+    check_state(2, 32'h101, 32'h0);
+    write_register(REG_BLEND_CONST + 12'h030, 32'h1234_5678);
+    check_state(6, 32'h000A_5C3E, 32'h1234_5678);
+
+    // Unused control bits read zero
+    program_state(7, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    check_state(7, 32'h000F_FFFF, 32'hFFFF_FFFF);
+
+    // Byte strobes on the staging word and on the constant
+    staging = 32'h000F_FFFF;
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      value = 32'h0003_0000 | (strobe * 32'h0000_0111);
+      write_register(REG_BLEND_CTRL + 12'h040, value, 4'(strobe));
+      for (int b = 0; b < 4; b++) begin
+        if (strobe[b]) staging[8 * b +: 8] = value[8 * b +: 8];
+      end
+      write_register(REG_BLEND_CONST + 12'h040, 32'hA5A5_0000 | strobe, 4'hF);
+      check_state(8, staging, 32'hA5A5_0000 | strobe);
+    end
+    data = 32'h0;
+    for (int strobe = 1; strobe < 16; strobe++) begin
+      value = 32'h1122_3344 * strobe;
+      write_register(REG_BLEND_CONST + 12'h048, value, 4'(strobe));
+      for (int b = 0; b < 4; b++) begin
+        if (strobe[b]) data[8 * b +: 8] = value[8 * b +: 8];
+      end
+      expect_register(REG_BLEND_CONST + 12'h048, data);
+      expect_register(REG_BLEND_CTRL + 12'h048, staging & 32'h000F_FFFF);
+    end
+
+    // A read and a write that meet may be ordered either way
+    write_register(REG_BLEND_CONST + 12'h018, 32'h0BAD_F00D);
+    write_post(REG_BLEND_CONST + 12'h018, 32'h600D_CAFE, 4'hF, 0, id_write);
+    read_post(REG_BLEND_CONST + 12'h018, id_read);
+    write_wait(id_write, resp);
+    read_wait(id_read, data, resp);
+    if (data !== 32'h0BAD_F00D && data !== 32'h600D_CAFE) begin
+      fail($sformatf("read meeting a write gave 0x%08h", data));
+    end
+    expect_register(REG_BLEND_CONST + 12'h018, 32'h600D_CAFE);
+
+    // Rewrites with quads queued and in flight
+    first = session_word(0, 2);
+    count = session_quads(0);
+    commits = words[param_base];
+    session_load(0, 0);
+    fork
+      send_quads(first, count, words[param_base + 1]);
+      commit_writer(0, commits);
+    join
+    session_flush(0, 100);
+  endtask
+
+  // Registers, decode and responses
+  task automatic test_axi();
+    logic [11:0] unmapped [16];
+    int id_write;
+    int id_read;
+    logic [1:0] resp;
+    logic [31:0] data;
+
+    expect_register(REG_ID, 32'h4352_0000 + LANES);
+    expect_register(REG_ID | 12'h3, 32'h4352_0000 + LANES);
+    expect_register(REG_CMD, 32'h0);
+    expect_status(0, 0);
+    expect_error(32'h0);
+    expect_register(REG_QUAD_COUNT, 32'h0);
+    expect_register(REG_HEAVY_COUNT, 32'h0);
+
+    // Read-only registers ignore writes
+    write_register(REG_ID, 32'hFFFF_FFFF);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_QUAD_COUNT, 32'hFFFF_FFFF);
+    write_register(REG_HEAVY_COUNT, 32'hFFFF_FFFF);
+    expect_register(REG_ID, 32'h4352_0000 + LANES);
+    expect_status(0, 0);
+    expect_register(REG_QUAD_COUNT, 32'h0);
+    expect_register(REG_HEAVY_COUNT, 32'h0);
+
+    // Every state and its decode, through aliases of bits 1:0
+    for (int n = 0; n < 16; n++) begin
+      program_state(n, 32'h0005_0000 ^ (n * 32'h0000_1357), 32'h1000_0001 * (n + 1));
+    end
+    for (int n = 0; n < 16; n++) begin
+      expect_register(REG_BLEND_CTRL + 12'(8 * n) + 12'(n % 4), (32'h0005_0000 ^ (n * 32'h0000_1357)) & 32'h000F_FFFF);
+      expect_register(REG_BLEND_CONST + 12'(8 * n) + 12'(3 - n % 4), 32'h1000_0001 * (n + 1));
+    end
+    write_register(REG_BLEND_CTRL + 12'h002, 32'h0000_0202);
+    write_register(REG_BLEND_CONST + 12'h003, 32'h0000_0042);
+    check_state(0, 32'h0000_0202, 32'h0000_0042);
+
+    // Unmapped addresses read zero, ignore writes and answer SLVERR
+    unmapped[0] = 12'h018;
+    unmapped[1] = 12'h01C;
+    unmapped[2] = 12'h020;
+    unmapped[3] = 12'h040;
+    unmapped[4] = 12'h080;
+    unmapped[5] = 12'h0FC;
+    unmapped[6] = 12'h180;
+    unmapped[7] = 12'h184;
+    unmapped[8] = 12'h1F8;
+    unmapped[9] = 12'h200;
+    unmapped[10] = 12'h300;
+    unmapped[11] = 12'h400;
+    unmapped[12] = 12'h800;
+    unmapped[13] = 12'h900;
+    unmapped[14] = 12'h904;
+    unmapped[15] = 12'hFFC;
+    for (int i = 0; i < 16; i++) begin
+      write_register(unmapped[i], 32'hDEAD_0000 + i, 4'hF, SLVERR);
+      expect_register(unmapped[i], 32'h0, 32'hFFFF_FFFF, SLVERR);
+      expect_register(unmapped[i] | 12'h2, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    end
+    write_register(12'h804, CMD_LOAD, 4'hF, SLVERR);
+    write_register(12'h80C, 32'h3, 4'hF, SLVERR);
+    tick(16);
+    expect_status(0, 0);
+    expect_error(32'h0);
+    for (int n = 0; n < 16; n++) begin
+      if (n == 0) check_state(0, 32'h0000_0202, 32'h0000_0042);
+      else check_state(n, 32'h0005_0000 ^ (n * 32'h0000_1357), 32'h1000_0001 * (n + 1));
+    end
+
+    // W1C on ERROR, bit by bit
+    write_register(REG_CMD, CMD_FLUSH);
+    tick(16);
+    expect_error(COMMAND_ERROR);
+    write_register(REG_ERROR, 32'h1);
+    expect_error(COMMAND_ERROR);
+    write_register(REG_ERROR, 32'h2, 4'b1110);
+    expect_error(COMMAND_ERROR);
+    write_register(REG_ERROR, 32'hFFFF_FFFD);
+    expect_error(COMMAND_ERROR);
+    write_register(REG_ERROR, 32'h2, 4'b0001);
+    expect_error(32'h0);
+
+    // Write address before data, data before address, and back-pressure
+    bready_percent = 30;
+    rready_percent = 30;
+    for (int skew = -3; skew <= 3; skew++) begin
+      write_post(REG_BLEND_CTRL + 12'h078, 32'h0000_1000 + skew + 3, 4'hF, skew, id_write);
+      write_wait(id_write, resp);
+      if (resp !== OKAY) fail($sformatf("write with skew %0d answered %b", skew, resp));
+      write_post(REG_BLEND_CONST + 12'h078, 32'h7700_0000 + skew + 3, 4'hF, -skew, id_write);
+      write_wait(id_write, resp);
+      if (resp !== OKAY) fail($sformatf("write with skew %0d answered %b", -skew, resp));
+      check_state(15, 32'h0000_1000 + skew + 3, 32'h7700_0000 + skew + 3);
+    end
+
+    // Requests queued back to back, reads and writes together
+    for (int i = 0; i < 8; i++) begin
+      write_post(REG_BLEND_CONST + 12'(8 * i), 32'h0F0F_0000 + i, 4'hF, 0, id_write);
+      read_post(REG_ID, id_read);
+    end
+    write_wait(id_write, resp);
+    read_wait(id_read, data, resp);
+    for (int i = 0; i < 8; i++) begin
+      if (wr_resp[(id_write - 7 + i) % AXI_SLOTS] !== OKAY) fail("queued write answered an error");
+      if (rd_data[(id_read - 7 + i) % AXI_SLOTS] !== 32'h4352_0000 + LANES) fail("queued read of ID gave a wrong value");
+      expect_register(REG_BLEND_CONST + 12'(8 * i), 32'h0F0F_0000 + i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      write_post(12'h3F0, 32'h1, 4'hF, 0, id_write);
+      read_post(12'h3F0, id_read);
+      write_post(REG_ERROR, 32'h3, 4'hF, 0, id_write);
+      read_post(REG_CMD, id_read);
+    end
+    write_wait(id_write, resp);
+    read_wait(id_read, data, resp);
+    for (int i = 0; i < 4; i++) begin
+      if (wr_resp[(id_write - 7 + 2 * i) % AXI_SLOTS] !== SLVERR) fail("queued unmapped write answered OKAY");
+      if (rd_resp[(id_read - 7 + 2 * i) % AXI_SLOTS] !== SLVERR) fail("queued unmapped read answered OKAY");
+      if (wr_resp[(id_write - 6 + 2 * i) % AXI_SLOTS] !== OKAY) fail("queued ERROR write answered an error");
+      if (rd_resp[(id_read - 6 + 2 * i) % AXI_SLOTS] !== OKAY) fail("queued CMD read answered an error");
+      if (rd_data[(id_read - 6 + 2 * i) % AXI_SLOTS] !== 0) fail("CMD read nonzero");
+    end
+    bready_percent = 100;
+    rready_percent = 100;
+
+    // One short session to show the states in use
+    run_session(0, 0, 0, 100);
+  endtask
+
+  // STATUS reads during and after a core reset
+  bit status_poll_on;
+  int status_polls;
+
+  task automatic status_poller();
+    int id;
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint early;
+    longint late;
+    status_polls = 0;
+    while (status_poll_on) begin
+      read_post(REG_STATUS, id);
+      read_wait(id, data, resp);
+      status_polls++;
+      early = rd_take_edge[id % AXI_SLOTS];
+      late = rd_response_edge[id % AXI_SLOTS];
+      if (resp !== OKAY) fail("STATUS read answered an error during core reset");
+      if (early >= core_reset_edge + 4 && late <= core_release_edge) begin
+        if (data[3] !== 1'b1 || data[1:0] !== 2'd0) begin
+          fail($sformatf("STATUS reads 0x%08h inside the core reset, expected phase 0 and bit 3", data));
+        end
+      end
+      if (early > core_release_edge + 4 && data[3] !== 1'b0) begin
+        fail($sformatf("STATUS reads 0x%08h more than two aclk cycles after the release next_edge", data));
+      end
+      if (late < core_reset_edge && data[3] !== 1'b0) begin
+        fail($sformatf("STATUS reads 0x%08h before the core reset next_edge", data));
+      end
+      if (data[3] && data[1:0] !== 2'd0) begin
+        fail($sformatf("STATUS reads 0x%08h: core in reset with a phase other than IDLE", data));
+      end
+    end
+  endtask
+
+  task automatic core_reset(input int hold);
+    int id_load;
+    int id_count;
+    logic [1:0] resp;
+    logic [31:0] data;
+    longint release_edge;
+    status_poll_on = 1;
+    fork
+      status_poller();
+    join_none
+    @(posedge clk);
+    core_reset_request = 1;
+    while (core_reset_request) tick();
+
+    // Hold the valids through the reset next_edge, then drop every stream
+    tick(3);
+    quad_stop_request = 1;
+    load_stop_request = 1;
+    flush_active = 0;
+    tick(hold);
+    core_release_request = 1;
+    while (core_release_request) tick();
+    release_edge = core_release_edge;
+
+    // Access in the first aclk cycle after the release
+    expect_load_open();
+    wr_hold_until = release_edge;
+    rd_hold_until = release_edge;
+    status_poll_on = 0;
+    $display("[%0d] STATUS read %0d times around the core reset", cycle, status_polls);
+    write_post(REG_CMD, CMD_LOAD, 4'hF, 0, id_load);
+    read_post(REG_QUAD_COUNT, id_count);
+    write_wait(id_load, resp);
+    if (resp === SLVERR) begin
+      if (wr_take_edge[id_load % AXI_SLOTS] > release_edge + 4) begin
+        fail("LOAD answered SLVERR more than two aclk cycles after the release next_edge");
+      end
+      $display("[%0d] LOAD in the first cycle after release answered SLVERR, core still in reset", cycle);
+      tick(24);
+      if (load_seen_high) fail("a LOAD answered SLVERR opened the load port");
+      expect_status(0);
+      command_load();
+    end else if (resp === OKAY) begin
+      $display("[%0d] LOAD in the first cycle after release answered OKAY", cycle);
+      load_effect_deadline = wr_response_edge[id_load % AXI_SLOTS] + 8;
+    end else begin
+      fail("LOAD after the core reset got no response");
+    end
+    read_wait(id_count, data, resp);
+    if (resp !== OKAY || data !== 0) fail($sformatf("QUAD_COUNT reads 0x%08h after the core reset", data));
+    wr_hold_until = 0;
+    rd_hold_until = 0;
+    tick(12);
+    if (!load_seen_high) fail("load port did not open after the LOAD following the core reset");
+  endtask
+
+  task automatic test_core_reset();
+    int id;
+    logic [1:0] resp;
+    int first;
+
+    // States and ERROR survive the core reset
+    program_batch(0, 0);
+    write_register(REG_CMD, CMD_FLUSH);
+    tick(16);
+    expect_error(COMMAND_ERROR);
+
+    // Reset in the middle of a load, load_valid held high
+    command_load();
+    start_load(session_word(0, 0), 0);
+    while (load_beat < 500) tick();
+    core_reset(10);
+    expect_error(COMMAND_ERROR);
+    check_state(3, session_word(0, 4 + 1 + 6), session_word(0, 4 + 1 + 7));
+    expect_status(1, 0);
+    run_load(session_word(0, 0), 0);
+
+    // Reset in the middle of a quad stream, quad_valid held high
+    first = session_word(0, 2);
+    start_quads(first, session_quads(0), 0);
+    while (quad_next < first + 40) tick();
+    core_reset(6);
+    expect_error(COMMAND_ERROR);
+    clear_errors();
+    expect_register(REG_HEAVY_COUNT, 0);
+    program_batch(1, 0);
+    run_load(session_word(1, 0), 0);
+    session_blend(1, 0);
+    session_flush(1, 100);
+
+    // Reset in the middle of a flush, flush_ready held high
+    session_load(2, 0);
+    session_blend(2, 0);
+    wait_not_busy();
+    command_flush(100);
+    while (flush_beat < 300) tick();
+    core_reset(8);
+    expect_status(1, 0);
+    run_load(session_word(2, 0), 0);
+    session_blend(2, 0);
+    session_flush(2, 100);
+
+    // Reset right after a LOAD is answered: the phase is IDLE either way
+    for (int delay = 0; delay < 3; delay++) begin
+      expect_load_open();
+      @(posedge clk);
+      core_reset_delay = delay % 2;
+      core_reset_on_response = 1;
+      write_post(REG_CMD, CMD_LOAD, 4'hF, delay, id);
+      write_wait(id, resp);
+      while (core_reset_on_response) tick();
+      tick(4 + delay);
+      core_release_request = 1;
+      while (core_release_request) tick();
+      tick(40);
+      expect_status(0, 0);
+      expect_error(0);
+    end
+
+    // A full session after the last reset
+    run_session(3, 0, 0, 100);
+  endtask
+
+  // aresetn alone during the blend, load and flush phases
+  task automatic axi_reset(input int hold);
+    int ids [4];
+    logic [1:0] resp;
+    logic [31:0] data;
+
+    // Traffic in progress when the reset next_edge comes
+    bready_percent = 0;
+    rready_percent = 0;
+    write_post(REG_BLEND_CONST + 12'h070, 32'h1111_1111, 4'hF, 0, ids[0]);
+    read_post(REG_ID, ids[1]);
+    write_post(REG_BLEND_CONST + 12'h068, 32'h2222_2222, 4'hF, 1, ids[2]);
+    read_post(REG_STATUS, ids[3]);
+    tick(10);
+    @(posedge clk);
+    axi_reset_request = 1;
+    while (axi_reset_request) tick();
+    bready_percent = 100;
+    rready_percent = 100;
+    tick(2 * hold);
+    axi_release_request = 1;
+    while (axi_release_request) tick();
+    if (!wr_lost[ids[0] % AXI_SLOTS] || !rd_lost[ids[1] % AXI_SLOTS]) begin
+      fail("a transaction in progress at the reset next_edge was answered");
+    end
+  endtask
+
+  task automatic test_axi_reset();
+    int first;
+    int count;
+    int trigger;
+    logic [31:0] data;
+    int id_read;
+    int id_write;
+    logic [1:0] resp;
+
+    // Non-reset states, a staging word and an error bit to be cleared
+    session_load(0, 0);
+    first = session_word(0, 2);
+    count = session_quads(0);
+    trigger = words[param_base];
+    bad_command(CMD_LOAD);
+    write_register(REG_CMD, CMD_LOAD);
+    write_register(REG_BLEND_CTRL + 12'h010, 32'h0000_5555);
+
+    // Reset in the middle of a quad stream that uses the states
+    start_quads(first, count, 0);
+    while (quad_next < first + trigger) tick();
+    axi_reset(6);
+    commit_response_edge[1] = axi_reset_edge;
+    commit_take_edge[1] = axi_reset_edge;
+
+    // Access in the first aclk cycle after the release
+    read_post(REG_BLEND_CTRL + 12'h018, id_read);
+    write_post(REG_BLEND_CONST + 12'h058, 32'h0000_00AB, 4'hF, 0, id_write);
+    read_wait(id_read, data, resp);
+    if (resp !== OKAY || data !== 32'h101) fail($sformatf("first read after aresetn gave 0x%08h, %b", data, resp));
+    if (rd_take_edge[id_read % AXI_SLOTS] > axi_release_edge + 2) begin
+      $display("[%0d] note: first read after aresetn taken %0d cycles after the release next_edge", cycle,
+               rd_take_edge[id_read % AXI_SLOTS] - axi_release_edge);
+    end
+    write_wait(id_write, resp);
+    if (resp !== OKAY) fail("first write after aresetn answered an error");
+    check_state(11, 32'h101, 32'h0000_00AB);
+    expect_error(0);
+    expect_status(2);
+    while (quad_next < quad_end) tick();
+    session_flush(0, 100);
+
+    // Reset in the middle of a load: the load goes on
+    program_batch(1, 0);
+    command_load();
+    fork
+      run_load(session_word(1, 0), 10);
+      begin
+        while (load_beat < 400) tick();
+        axi_reset(5);
+      end
+    join
+    for (int n = 0; n < 16; n++) begin
+      check_state(n, 32'h101, 32'h0);
+    end
+    program_batch(1, 0);
+    session_blend(1, 0);
+    wait_not_busy();
+    expect_register(REG_QUAD_COUNT, session_quads(1));
+
+    // Reset in the middle of a flush: the flush goes on
+    command_flush(50);
+    while (flush_beat < 200) tick();
+    axi_reset(7);
+    wait_flush();
+    compare_tile(session_word(1, 1), session_word(1, 2), session_word(1, 2) + session_quads(1));
+    expect_status(0, 0);
+    expect_register(REG_QUAD_COUNT, session_quads(1));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Start
+
+  task automatic read_cases();
+    string prefix;
+    prefix = {"tests/cases/", case_name};
+    $readmemh({prefix, ".words.hex"}, words);
+    $readmemh({prefix, ".tiles.hex"}, tiles);
+    $readmemh({prefix, ".quads.hex"}, quads);
+    $readmemh({prefix, ".alts.hex"}, alts);
+    if (words[0] !== LANES) begin
+      $display("ERROR: %s was generated for LANES %0d, crop_pkg has %0d", prefix, words[0], LANES);
+      $display("BENCH FAIL (stale cases)");
+      $finish;
+    end
+    window_count = words[1];
+    window_base = words[2];
+    session_count = words[3];
+    session_table = words[4];
+    param_base = words[5];
+    $display("cases %s: %0d sessions, %0d windows, LANES %0d", prefix, session_count, window_count, LANES);
+  endtask
+
+  task automatic initialize();
+    error_count = 0;
+    engine_on = 0;
+    quad_valid = 1'b0;
+    quad_data = '0;
+    load_valid = 1'b0;
+    load_data = '0;
+    flush_ready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    quad_next = 0;
+    quad_end = 0;
+    quad_gap = 0;
+    quad_holding = 0;
+    quad_stop_request = 0;
+    last_offer = 0;
+    blend_accepted = 0;
+    for (int i = 0; i < QUAD_SLOTS; i++) accept_edge[i] = NEVER;
+    load_active = 0;
+    load_tile = 0;
+    load_beat = 0;
+    load_gap = 0;
+    load_holding = 0;
+    load_stop_request = 0;
+    load_last_edge = NEVER;
+    flush_active = 0;
+    flush_beat = 0;
+    flush_ready_percent = 100;
+    flush_stalled = 0;
+    flush_held_data = '0;
+    flush_first_edge = NEVER;
+    flush_last_edge = NEVER;
+    load_allow = 0;
+    load_allow_until = NEVER;
+    load_must_from = NEVER;
+    load_must_until = NEVER;
+    load_seen_high = 0;
+    load_effect_deadline = NEVER;
+    quad_allow = 0;
+    quad_allow_until = NEVER;
+    quad_must_at = NEVER;
+    quad_late_from = NEVER;
+    quad_idle_check = 0;
+    flush_allow = 0;
+    flush_allow_until = NEVER;
+    core_reset_request = 0;
+    core_release_request = 0;
+    core_reset_on_response = 0;
+    core_reset_delay = 0;
+    core_reset_edge = NEVER;
+    core_release_edge = NEVER;
+    axi_reset_request = 0;
+    axi_release_request = 0;
+    axi_reset_edge = NEVER;
+    axi_release_edge = NEVER;
+    axi_reset_hold = 0;
+    wr_queued = 0;
+    wr_next = 0;
+    wr_pending = -1;
+    wr_presenting = 0;
+    wr_aw_wait = 0;
+    wr_w_wait = 0;
+    wr_response_seen = 0;
+    b_stalled = 0;
+    b_held_resp = '0;
+    bready_percent = 100;
+    wr_hold_until = 0;
+    rd_queued = 0;
+    rd_next = 0;
+    rd_pending = -1;
+    rd_presenting = 0;
+    rd_response_seen = 0;
+    r_stalled = 0;
+    r_held = '0;
+    rready_percent = 100;
+    rd_hold_until = 0;
+    for (int i = 0; i < COMMIT_SLOTS; i++) begin
+      commit_response_edge[i] = NEVER;
+      commit_take_edge[i] = NEVER;
+    end
+    status_poll_on = 0;
+    status_polls = 0;
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    cycle_limit = 400000;
+    initialize();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
+    $display("crop_tb: test %s, seed %0d, clk period %0.3f ns, LANES %0d", test_name, seed, period_ns, LANES);
+    read_cases();
+
+    // Hold both resets for several cycles, release on an aclk next_edge
+    repeat (8) @(negedge clk);
+    while (aclk) @(negedge clk);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    engine_on = 1;
+    tick(2);
+
+    case (test_name)
+      "workload": test_workload();
+      "rates": test_rates();
+      "pointer": test_pointer();
+      "fold": test_fold();
+      "random": test_random();
+      "commands": test_commands();
+      "states": test_states();
+      "axi": test_axi();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    tick(20);
+    $display("[%0d] test %s finished with %0d errors", cycle, test_name, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  end
+
+endmodule
