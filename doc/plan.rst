@@ -193,13 +193,11 @@ before RTL freeze, and the count and the choice are recorded here. The specifica
 reference model and the testbench state every rate in terms of ``LANES`` and read it from
 the one constant in ``crop_pkg``. A larger value lets heavier quads run at the full rate.
 
-.. Both figures are filled in from the first synthesis, then these two definitions go.
-
-The first synthesis, at ``LANES`` = 4, counted |cells_first| cells, and ``LANES`` is set
-to |lanes_chosen|.
-
-.. |cells_first| replace:: [cells_first]
-.. |lanes_chosen| replace:: [lanes_chosen]
+The first synthesis, at ``LANES`` = 4, counted 51,897 cells (ORFS synthesis at the SS
+corner with the flow as committed on the same day, 7,041 flip-flops and 76 clock gates).
+Each further lane adds eight 8x8 multipliers with their select and normalize logic, about
+3,000 cells, so 5 and 6 lanes would land near 55,000 and 58,000. ``LANES`` therefore
+stays at 4, the value nearest the estimate of 50,000.
 
 Clocks, resets and modes
 ------------------------

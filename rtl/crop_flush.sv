@@ -184,7 +184,15 @@ module crop_flush
   end
 
   // Count beats sent
-  assign transfer = flush_valid & flush_ready;
+  // The handshake is registered first, because flush_ready arrives late in the cycle
+  // and the count needs an increment and a compare behind it.
+  always_ff @(posedge clk) begin
+    if (reset || !active) begin
+      transfer <= 1'b0;
+    end else begin
+      transfer <= flush_valid & flush_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || !active) begin

@@ -1,0 +1,149 @@
+# Angelfish-CROP
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+BUILD = build/crop
+RESULTS = $(BUILD)/results/asap7/crop/base
+
+# ORFS runs in its own folder, with this design's settings and its database
+# under build/.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD) \
+  FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES)
+
+# Cells barred from every stage. The platform overwrites DONT_USE_CELLS, so it
+# is passed on make's command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# Keep RVT for hold buffers after the clock tree, so that logic and port
+# buffers stay LVT, or SLVT where repair needs it.
+PLACE_DONT_USE = $(DONT_USE) *_ASAP7_75t_R
+
+# Synthesis also leaves out scan flops, which are swapped in by odb, and
+# SLVT, which enters only by repair.
+SYNTH_DONT_USE = $(PLACE_DONT_USE) SDF* *_ASAP7_75t_SL
+
+RTL = $(wildcard rtl/*.sv)
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/macro_list.py constraints/crop_flow.sdc constraints/crop_func.sdc
+FLOORPLAN_INPUTS = flow/floorplan_size.tcl flow/pin_placement.tcl flow/scan_swap.tcl \
+  flow/macro_placement.tcl flow/pdn.tcl flow/parasitics.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/timing_report.tcl flow/global_place_post.tcl \
+  flow/detail_place_post.tcl
+
+# A stage reruns when the content of its inputs changes, not their dates, so
+# a fresh checkout over a kept build/ folder restarts only what differs.
+define content_stamp
+$(BUILD)/$(1).sha256: FORCE
+	@mkdir -p $(BUILD)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+
+FORCE:
+
+.PHONY: all synth floorplan global-place place cts route final ci-flow \
+  check-flow check-floorplan check-withdrawn-macro images clean
+
+all: place
+
+# Macro list
+$(BUILD)/macros.mk: $(BUILD)/synth.sha256
+	python3 flow/macro_list.py --platform $(PLATFORM_DIR) --output $@
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(BUILD)/synth.sha256 $(BUILD)/macros.mk
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan: size, pins, scan swap, macros, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(BUILD)/floorplan.sha256
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan
+
+# Placement: global placement and stitching, then repair and legalization
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(BUILD)/place.sha256
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, routing and the final database follow the same pattern.
+cts route final:
+	@echo "$@: not part of the flow yet" >&2
+	@false
+
+# CI: the flow through global placement and its checks
+ci-flow: check-flow check-floorplan
+
+check-flow: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	  CROP_CHECK_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb run
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CROP_CHECK_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb run
+
+# Show that a withdrawn macro stops synthesis, on a patched copy of the RTL.
+FAULT = build/faults/withdrawn_macro
+
+check-withdrawn-macro: $(BUILD)/macros.mk
+	rm -rf $(FAULT) && mkdir -p $(FAULT)
+	cp -r rtl $(FAULT)/rtl
+	patch -d $(FAULT) -p1 < tests/faults/withdrawn_macro.patch
+	cp $(BUILD)/macros.mk $(FAULT)/macros.mk
+	if $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(FAULT) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+	  CROP_RTL_DIR=$(CURDIR)/$(FAULT)/rtl YOSYS_FLAGS= \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize > $(FAULT)/synth.log 2>&1; then \
+	  echo "check-withdrawn-macro: FAIL, synthesis accepted fakeram_256x128"; exit 1; fi
+	grep -A2 "error: unknown module .fakeram_256x128" $(FAULT)/synth.log
+	@echo "check-withdrawn-macro: PASS, synthesis stopped on fakeram_256x128 (log in $(FAULT)/synth.log)"
+
+# Layout picture of the placed design
+images: $(RESULTS)/3_place.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=save_image \
+	  CROP_IMAGE_ODB=$(CURDIR)/$(RESULTS)/3_place.odb CROP_IMAGE=$(CURDIR)/$(BUILD)/crop_place.png run
+
+clean:
+	rm -rf $(BUILD)
+
+# Protocol models, outside CI
+include model/murphi/model.mk
+
+# Sign-off groups that need only the sources
+SIGNOFF = signoff run signoff/crop.toml
+
+.PHONY: ci bench mutants model-check xprop early
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only coverage,mutants --out build/signoff/mutants
+
+model-check:
+	python3 model/check_model.py
+
+xprop:
+	scripts/xprop_check.sh
+
+# Constraints and taps on the globally placed database
+early: $(RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
+
+# The README's test command
+ci: model-check xprop bench mutants ci-flow early

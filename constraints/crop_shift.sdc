@@ -1,0 +1,48 @@
+# Angelfish-CROP scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# Both clock ports carry the 100 MHz shift clock.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name aclk -period 10000 [get_ports aclk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the fragment-store macro by 10%, because its Liberty is a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Core clock interfaces
+set core [at_mean_arrival clk]
+
+set core_inputs [get_ports {quad_valid quad_data[*] load_valid load_data[*] flush_ready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports {quad_ready load_ready flush_valid flush_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# AXI4-Lite clock interfaces
+set axi [at_mean_arrival aclk]
+
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready aresetn scan_in[7]}]
+set_input_delay {*}$axi -max 3000 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] scan_out[7]}]
+set_output_delay {*}$axi -max 3000 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# Mode
+# Hold scan_en high, so that every clock gate is open and every flip-flop shifts.
+set_case_analysis 1 [get_ports scan_en]
