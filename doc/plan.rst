@@ -195,9 +195,10 @@ the one constant in ``crop_pkg``. A larger value lets heavier quads run at the f
 
 The first synthesis, at ``LANES`` = 4, counted 51,897 cells (ORFS synthesis at the SS
 corner with the flow as committed on the same day, 7,041 flip-flops and 76 clock gates).
-Each further lane adds eight 8x8 multipliers with their select and normalize logic, about
-3,000 cells, so 5 and 6 lanes would land near 55,000 and 58,000. ``LANES`` therefore
-stays at 4, the value nearest the estimate of 50,000.
+A later synthesis of the same RTL at ``LANES`` = 4 and 5 counted 48,718 and 55,351
+cells, so each lane with its select and normalize logic adds about 6,600 cells and 6 lanes
+would land near 62,000. ``LANES`` therefore stays at 4, the value nearest the estimate of
+50,000.
 
 Clocks, resets and modes
 ------------------------
