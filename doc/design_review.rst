@@ -30,7 +30,7 @@ plan as fixed in Angelfish-CROP plan.
      - low
      - The blend count and the heavy flag are computed in cycle 1 beside the pointer
        map, with their own line in the timing budgets.
-     - ``test=random``, first placed run
+     - ``test=rates``, ``test=random``, run ``place-4`` (cycle-1 path -14.1 ps before repair)
    * - R3
      - ``rst_n`` falls in cycle n. The registered copy falls at the end of cycle n, but
        ``quad_ready`` is recomputed as 1, so a quad is accepted in cycle n+1 while the
@@ -48,7 +48,7 @@ plan as fixed in Angelfish-CROP plan.
        constant, which is set once from the first synthesis, between 4 and 6. A larger
        ``LANES`` is not logic added to reach a size, because every value in that range
        is a working configuration and a larger one runs heavier quads at full rate.
-     - ``test=lanes``, ``test=workload``
+     - ``test=rates``, ``test=workload``
    * - R5
      - The load stores pixel 0 with count 4 and indices 0, 0, 1, 1. A quad that covers
        sample 0 splits fragment 0, and the new fragment takes index 4, which neither
@@ -65,7 +65,7 @@ plan as fixed in Angelfish-CROP plan.
      - Retimed within the ten cycles. The split and lane slots move to cycle 1, the
        select and saturate factor to cycle 2, and stage 1 keeps the factor mux and the
        multiply, about 890 ps.
-     - first placed run
+     - runs ``place-1`` to ``place-4``: no lane stage-1 path among the failing endpoints
    * - R7
      - Nine macros at 3 mW in a row of about 186 x 42 um is 3.5 W/mm2. Scaled from a
        grid that reads 2.7% at 1.6 W/mm2 with point feeds at 50 um, the row reads about
@@ -74,27 +74,27 @@ plan as fixed in Angelfish-CROP plan.
      - The grid is sized for the row, with dense M5 straps across every macro's M4
        supply stripes and M6 straps over the row. Feed points are spread over each bump
        pad, at 40 um pitch or less on each rail.
-     - sign-off ir check
+     - sign-off ir check (not yet run)
    * - R8
      - The kit's macro model ORs each write into the stored word and reads X while
        disabled, so a load of zeros after ones reads back ones.
      - medium
      - The project simulates the macro with its own model, named to the sign-off
        command.
-     - ``test=roundtrip``
+     - ``test=pointer``
    * - R9
      - Separate trees from the two clock ports differ by about 70 ps of insertion, which
        every ``aclk`` to ``clk`` path loses in hold at the FF corner.
      - medium
      - The ``aclk`` tree is built to the insertion delay of the ``clk`` tree.
-     - sign-off hold at FF and the skew script
+     - sign-off hold at FF and ``scripts/clock_report.tcl`` (not yet run)
    * - R10
      - A state spans two AXI4-Lite words and the lanes read it pass by pass, so a quad
        between the two writes blends with half old and half new state.
      - medium
      - A quad copies its state once, at issue, and a state's two words take effect
        together. ``aresetn`` holds the quad port closed while it clears the states.
-     - ``test=state``
+     - ``test=states``
    * - R11
      - An ``aclk`` command level is seen in two ``clk`` cycles and runs twice, and a
        one-cycle ``clk`` event that starts on an aligned edge is never sampled by
@@ -109,4 +109,13 @@ plan as fixed in Angelfish-CROP plan.
      - low
      - The merge keeps fragments dense and moves colors with their indices, and unused
        slots are defined as zero, so a flush can be checked.
-     - ``test=merge``
+     - ``test=fold``
+   * - R13
+     - Found later by the message model. FLUSH takes effect at edge E with the pipeline
+       empty. ``quad_ready``, computed from the phase before E, is still high in the
+       next cycle, a quad is taken at E+1, and the flush, which sees an empty pipeline,
+       reads quad 0 before that quad writes it.
+     - high
+     - ``quad_ready`` follows the next phase, so it is low from the edge on which the
+       phase becomes ``FLUSH``, and the flush also waits for ``quad_ready`` low.
+     - message model (``make model``), ``test=commands``
