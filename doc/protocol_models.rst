@@ -146,9 +146,9 @@ cycle the flush unit sees the queue empty and ``busy`` low, so it starts
 reading group 0. The quad reaches the input register at the end of the next
 odd cycle, issues, and writes 7 cycles after its read, after the flush has read
 quad 0. The flushed tile misses the quad, which breaks "Every quad that the
-port took ... is processed before the first flush beat" and "Once a FLUSH
-command takes effect, ``quad_ready`` stays low" in the interface
-specification.
+port took ... is processed before the first flush beat" in the interface
+specification, and the port rule that it now states: "From the edge on which the
+phase becomes ``FLUSH``, ``quad_ready`` is low".
 
 Fix: compute the D input of ``quad_ready`` from the next phase, so that it is
 low from the cycle in which ``FLUSH`` takes effect, or let the flush start only
@@ -160,12 +160,17 @@ the flush, but ``quad_ready`` can still be high in the first cycle of
 ``FLUSH``, so the port sentence of the specification holds only if "takes
 effect" is read as the cycle after the phase changes.
 
-Test: load a known tile, leave the pipeline empty, and write CMD FLUSH with
-``quad_valid`` low. In one run for each delay d from 0 to 10 cycles after the
-write response, offer one quad to address 0 for one cycle, with a blend that
-changes the stored color. Check that ``quad_ready`` is low from the first cycle
-in which ``STATUS`` reads ``FLUSH``, and that a quad the port took appears in
-the flushed word of quad 0.
+Test: the testbench's ``test=commands`` run loads a known tile, leaves the
+pipeline empty and writes CMD FLUSH with ``quad_valid`` low. In one session for
+each delay d from 0 to 10 cycles after the write response, it offers one quad to
+address 0 for one cycle, with a blend that changes the stored color, and checks
+that a quad the port took appears in the flushed word of quad 0 and that
+``quad_ready`` is never high once the first flush beat is out. On the RTL the
+quad is taken only at d = 0. With both fixes removed the run fails at d = 1.
+The exact edge on which ``quad_ready`` falls cannot be seen at the ports,
+because ``STATUS`` may lag the core by two cycles, so with the first fix removed
+and the second kept the sweep passes and only the drain condition protects the
+tile.
 
 The model with the fix reports no error.
 

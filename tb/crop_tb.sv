@@ -295,6 +295,14 @@ module crop_tb;
   int rready_percent;
   longint rd_hold_until;
 
+  // Single quad offered a set delay after a FLUSH response
+  bit probe_armed;
+  int probe_write;
+  int probe_delay;
+  int probe_quad;
+  longint probe_response_edge;
+  bit flush_started;
+
   // State commits seen by quads in flight
   longint commit_response_edge [COMMIT_SLOTS];
   longint commit_take_edge [COMMIT_SLOTS];
@@ -403,6 +411,12 @@ module crop_tb;
     if (sample_flush_valid && !(flush_allow && cycle < flush_allow_until)) begin
       fail("flush_valid is high outside the FLUSH phase");
     end
+
+    // quad_ready stays low from the first flush beat to the next BLEND phase
+    if (sample_flush_valid) flush_started = 1;
+    if (sample_quad_ready && flush_started) begin
+      fail("quad_ready is high after the first beat of the flush");
+    end
   endfunction
 
   function automatic void quad_step();
@@ -426,6 +440,24 @@ module crop_tb;
       quad_next++;
       blend_accepted++;
       quad_holding = 0;
+    end
+  endfunction
+
+  // Offer the probe quad for exactly one cycle, counted from the cycle in
+  // which bvalid of the FLUSH write is first high
+  function automatic void probe_step();
+    if (!probe_armed) return;
+    if (probe_response_edge == NEVER && sample_bvalid && wr_pending == probe_write) begin
+      probe_response_edge = cycle;
+    end
+    if (probe_response_edge != NEVER && cycle == probe_response_edge + probe_delay) begin
+      probe_armed = 0;
+      quad_valid = 1'b1;
+      quad_data = quads[probe_quad][155:0];
+      last_offer = cycle;
+      if (sample_quad_ready) begin
+        accept_edge[probe_quad] = cycle + 1;
+      end
     end
   endfunction
 
@@ -457,6 +489,7 @@ module crop_tb;
         quad_must_at = cycle + 1 + BLEND_OPEN_EDGES;
         quad_idle_check = 1;
         blend_accepted = 0;
+        flush_started = 0;
       end
     end
   endfunction
@@ -665,6 +698,7 @@ module crop_tb;
       core_reset_step();
       port_checks();
       quad_step();
+      probe_step();
       load_step();
       flush_step();
       if (!aclk) begin
@@ -1325,6 +1359,58 @@ module crop_tb;
     end
   endtask
 
+  // FLUSH into an empty pipeline, one quad to address 0 offered 0 to 10 cycles
+  // after the FLUSH response, one short session for each delay
+  task automatic flush_sweep(input int session);
+    int first;
+    int quad;
+    int id;
+    longint response_edge;
+    string taken;
+
+    first = session_word(session, 2);
+    taken = "";
+    $display("[%0d] FLUSH sweep: %0d delays, tile %0d", cycle, session_quads(session), session_word(session, 0));
+    program_batch(session, 0);
+    for (int delay = 0; delay < session_quads(session); delay++) begin
+      quad = first + delay;
+      command_load();
+      run_load(session_word(session, 0), 0);
+      wait_until_cycle(quad_must_at + 1);
+      expect_status(2, 0);
+
+      // Arm the probe for the next write, then FLUSH
+      probe_write = wr_queued;
+      probe_delay = delay;
+      probe_quad = quad;
+      probe_response_edge = NEVER;
+      probe_armed = 1;
+      command_flush(100);
+      id = probe_write;
+      response_edge = wr_response_edge[id % AXI_SLOTS];
+      if (probe_response_edge != response_edge) begin
+        fail($sformatf("FLUSH response seen at edge %0d by the probe and %0d by the master",
+                       probe_response_edge, response_edge));
+      end
+      wait_flush();
+      if (probe_armed) fail($sformatf("probe quad for delay %0d was never offered", delay));
+
+      if (accept_edge[quad] != NEVER) begin
+        $display("[%0d] delay %0d: quad %0d taken on edge %0d, %0d after the FLUSH response, first flush beat on edge %0d",
+                 cycle, delay, quad, accept_edge[quad], accept_edge[quad] - response_edge,
+                 flush_first_edge);
+        taken = {taken, $sformatf(" %0d", delay)};
+      end else begin
+        $display("[%0d] delay %0d: quad %0d refused, first flush beat on edge %0d", cycle, delay, quad,
+                 flush_first_edge);
+      end
+      compare_tile(session_word(session, 1), quad, quad + 1);
+      expect_register(REG_QUAD_COUNT, accept_edge[quad] != NEVER ? 1 : 0);
+      expect_status(0, 0);
+    end
+    $display("[%0d] FLUSH sweep done, quad taken at delays:%s", cycle, taken == "" ? " none" : taken);
+  endtask
+
   // Commands in every phase, back to back
   task automatic bad_command(input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     write_register(REG_CMD, data, strobe);
@@ -1462,6 +1548,8 @@ module crop_tb;
     run_load(session_word(1, 0), 0);
     session_blend(1, 20);
     session_flush(1, 100);
+
+    flush_sweep(words[param_base]);
     read_register(REG_ERROR, data);
     if (data !== 0) fail($sformatf("ERROR reads 0x%08h at the end", data));
   endtask
@@ -2063,6 +2151,12 @@ module crop_tb;
     end
     status_poll_on = 0;
     status_polls = 0;
+    probe_armed = 0;
+    probe_write = -1;
+    probe_delay = 0;
+    probe_quad = 0;
+    probe_response_edge = NEVER;
+    flush_started = 0;
   endtask
 
   initial begin

@@ -595,6 +595,23 @@ def case_commands(folder):
     for _ in range(30):
         second.quad(random_sources(rng), coverage_list(random_coverage(rng)), rng.randrange(256), rng.randrange(16))
     second.close()
+
+    # FLUSH sweep: one quad to address 0 for each delay after the FLUSH response,
+    # either taken and applied or refused and absent
+    sweep = case.session(build_tile(rng))
+    sweep_states = state_set(rng)
+    sweep.batch(sweep_states)
+    loaded = sweep.tile.store_word(0)
+    for _ in range(11):
+        while True:
+            sources = random_sources(rng)
+            coverage = random_coverage(rng) | 0x1111
+            quad = model.pack_quad(sources, coverage_list(coverage), 0, 0)
+            if sweep.outcomes(quad, 0, [sweep_states[0]])[0] != loaded:
+                break
+        sweep.quad(sources, coverage_list(coverage), 0, 0, [None, sweep_states[0]], 1)
+    case.params = [len(case.sessions)]
+    sweep.close()
     case.write(folder)
 
 
