@@ -461,6 +461,13 @@ operation.
 Scan
 ----
 
-``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` form eight scan chains: seven on
-``clk`` and one on ``aclk``. In functional operation ``scan_en`` must be low. While it is
-high, every clock gate is open and every flip-flop shifts.
+``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` form eight scan chains. Chains 0 to
+6 hold the ``clk`` domain and chain 7 (``scan_in[7]`` to ``scan_out[7]``) the ``aclk``
+domain, so no chain crosses clocks. In functional operation ``scan_en`` must be low.
+While it is high, every clock gate is open and every flip-flop shifts on the rising edge
+of its clock.
+
+The chains are stitched by placement, so their order and lengths come from the layout
+and are read from the netlist. The scan flop has an inverting output, and a chain may
+hold inverters, so each bit arrives at ``scan_out`` inverted once for every inversion
+along its chain.

@@ -246,8 +246,10 @@ does is given in Angelfish-CROP interface, Resets.
 
 The modes are ``func`` and ``shift``. Every flip-flop is a scan flop, in eight chains
 stitched by placement: seven hold the ``clk`` domain and one the ``aclk`` domain, so no
-chain crosses clocks. Of about 9,000 flip-flops about 1,200 are on ``aclk`` (estimate),
-so the seven ``clk`` chains hold about 1,110 each and all eight are about even. In
+chain crosses clocks. The synthesized netlist has 7,046 flip-flops, 895 of them on
+``aclk``, against the architecture's estimate of about 9,000 and 1,200. The seven ``clk``
+chains hold 878 or 879 each, so all eight are about even (``scripts/scan_shift_sim.sh`` on
+the clock-tree database). In
 ``shift`` both clock ports carry the 100 MHz shift clock. Clock gates are ASAP7 ``ICGx*``
 cells behind the wrapper ``crop_clock_gate``, with ``scan_en`` on the test enable. They
 gate each pipeline stage, the lanes, the read register and the blend-state table.
