@@ -5,8 +5,8 @@ Four runs took the full-size ``crop`` from synthesis to detailed placement at th
 corner, with scan flops, clock gates, 5% OCV, the 10% macro derate and 33 ps of setup
 uncertainty in, and ideal clocks. Each row of ``runs.csv`` named ``place-N`` is one of
 them. Overflow comes from a global-route probe on the placed database with the
-platform's layer adjustments, run outside the flow. ``design_area_um2`` is the flow's
-design area (cells, taps and macros) at 52% utilization. Hold at ``place-2`` is the
+platform's layer adjustments, run outside the flow. ``cell_area_um2`` is the
+standard-cell area where it was recorded. Hold at ``place-2`` is the
 func-mode figure of the sign-off SDC on that database, before any hold repair.
 
 Placement density
