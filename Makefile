@@ -9,11 +9,18 @@ RESULTS = $(BUILD)/results/asap7/crop/base
 
 # ORFS runs in its own folder, with this design's settings and its database
 # under build/.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(CURDIR)/$(BUILD) \
   FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES)
+ORFS = $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+
+# The clock tree, routing and final stages each add their settings in a file
+# of their own on top of config.mk, so that a change there reruns only the
+# stages from that one on.
+ORFS_CTS = $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/cts.mk
+ORFS_ROUTE = $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/route.mk
+ORFS_FINAL = $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/final.mk
 
 # Cells barred from every stage. The platform overwrites DONT_USE_CELLS, so it
 # is passed on make's command line. DFFHQx4 has no scan twin.
@@ -27,12 +34,22 @@ PLACE_DONT_USE = $(DONT_USE) *_ASAP7_75t_R
 # SLVT, which enters only by repair.
 SYNTH_DONT_USE = $(PLACE_DONT_USE) SDF* *_ASAP7_75t_SL
 
+# From the clock tree on, RVT may also serve the hold buffers, and the hook
+# bars it from setup repair. RVT logic stays out.
+BACKEND_DONT_USE = $(DONT_USE) A*_ASAP7_75t_R C*_ASAP7_75t_R D*_ASAP7_75t_R \
+  F*_ASAP7_75t_R H*_ASAP7_75t_R I*_ASAP7_75t_R M*_ASAP7_75t_R N*_ASAP7_75t_R \
+  O*_ASAP7_75t_R S*_ASAP7_75t_R T*_ASAP7_75t_R X*_ASAP7_75t_R
+
 RTL = $(wildcard rtl/*.sv)
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/macro_list.py constraints/crop_flow.sdc constraints/crop_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan_size.tcl flow/pin_placement.tcl flow/scan_swap.tcl \
   flow/macro_placement.tcl flow/pdn.tcl flow/parasitics.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/timing_report.tcl flow/global_place_post.tcl \
   flow/detail_place_post.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/corner_report.tcl \
+  constraints/crop_flow.sdc constraints/crop_func.sdc
+ROUTE_INPUTS = flow/route.mk flow/global_route_post.tcl
+FINAL_INPUTS = flow/final.mk flow/final_report_pre.tcl flow/final_report_post.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates, so
 # a fresh checkout over a kept build/ folder restarts only what differs.
@@ -46,10 +63,13 @@ endef
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,final,$(FINAL_INPUTS)))
 
 FORCE:
 
-.PHONY: all synth floorplan global-place place cts route final ci-flow \
+.PHONY: all synth floorplan global-place place cts global-route route final bumps ci-flow \
   check-flow check-floorplan check-withdrawn-macro images clean
 
 all: place
@@ -81,10 +101,37 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Clock tree, routing and the final database follow the same pattern.
-cts route final:
-	@echo "$@: not part of the flow yet" >&2
-	@false
+# Clock tree: macros on the register tree, aclk matched to clk, then repair
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(BUILD)/cts.sha256
+	$(ORFS_CTS) DONT_USE_CELLS="$(BACKEND_DONT_USE)" do-cts
+
+# Routing: global routing and its repair, then detailed routing and fillers
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(BUILD)/route.sha256
+	$(ORFS_ROUTE) DONT_USE_CELLS="$(BACKEND_DONT_USE)" do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS_ROUTE) DONT_USE_CELLS="$(BACKEND_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final: metal fill, extraction and reports at each corner, GDS and a picture
+final: $(RESULTS)/6_final.gds $(BUILD)/crop_route.png
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(BUILD)/final.sha256
+	$(ORFS_FINAL) DONT_USE_CELLS="$(BACKEND_DONT_USE)" do-finish do-gds
+
+$(BUILD)/crop_route.png: $(RESULTS)/6_final.gds flow/save_image.tcl
+	$(ORFS_FINAL) RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=save_image_route \
+	  CROP_IMAGE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CROP_IMAGE=$(CURDIR)/$@ CROP_IMAGE_ROUTED=1 run
+
+# Bump feed points for sign-off, from the final grid
+bumps: $(RESULTS)/6_final.gds
+	CROP_ODB=$(RESULTS)/6_final.odb CROP_SOURCES=signoff/crop_bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
 
 # CI: the flow through global placement and its checks
 ci-flow: check-flow check-floorplan
@@ -147,3 +194,12 @@ early: $(RESULTS)/3_3_place_gp.odb
 
 # The README's test command
 ci: model-check xprop bench mutants ci-flow early
+
+# Project checks beside the sign-off command
+include scripts/own_checks.mk
+
+# Every stage to GDS, the sign-off command on it, and the project's own checks
+.PHONY: signoff
+signoff: final
+	$(SIGNOFF)
+	$(MAKE) own-checks DATABASE=$(RESULTS)/6_final.odb

@@ -17,6 +17,16 @@ if {![gui::enabled]} {
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Nets/*" visible false
+
+  # show the routing of a routed database
+  if {[info exists ::env(CROP_IMAGE_ROUTED)]} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+  }
   save_image -resolution 0.1 $::env(CROP_IMAGE)
   puts "save_image: wrote $::env(CROP_IMAGE)"
 }

@@ -1,6 +1,20 @@
-include = "signoff/crop.limits.toml"
+include = ["signoff/crop.limits.toml", "signoff/crop_bumps.toml"]
 design = "design.json"
 patience = 4
+
+# clk and aclk come from one source outside the block, and every aclk edge
+# falls on a clk edge, so paths between them are timed as ordinary paths.
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/crop/results/asap7/crop/base/1_2_yosys.v"
+odb = "build/crop/results/asap7/crop/base/6_final.odb"
+gds = "build/crop/results/asap7/crop/base/6_final.gds"
+
+# Power from the workload run. The feed points are the bump pads in
+# crop_bumps.toml.
+[power]
+workload = "test=workload"
 
 [[mode]]
 name = "func"
@@ -21,3 +35,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis, so the RTL ties scan_out low and leaves scan_in unread"
+
+# AXI4-Lite answers only OKAY (00) and SLVERR (10)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+# Registers are 32-bit words
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the interface ignores address bits 1:0"
