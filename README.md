@@ -8,22 +8,27 @@ stored fragment in four blend lanes. It is closed flat, as the level `crop`, on 
 
 ![crop after detailed placement](runs/crop_place.png)
 
-The design is **not signed off**. It has been taken through detailed placement; the
-clock tree, routing, GDS and the whole sign-off run are still to come.
+The design is **not signed off**. It has been taken through the clock tree and global
+routing, which meet setup and hold at SS and FF with no overflow; detailed routing, GDS
+and the whole sign-off run are still to come. Figures below name the run that gave them
+(`runs/runs.csv`, records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 1.111 ns (900 MHz) | WNS -14.1 ps, TNS -63.2 ps, ideal clocks | `place-4` (runs/place.rst) |
-| AXI4-Lite clock, SS | 2.222 ns (450 MHz) | WNS +184.5 ps, ideal clocks | `place-4` |
+| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.6 ps, TNS 0 | `grt-1` (flow's own timing, estimated parasitics) |
+| Core clock, hold at SS and FF | no negative slack | +3.8 ps (worst of both) | `grt-1` |
+| AXI4-Lite clock | 2.222 ns (450 MHz) | met in the same runs | `grt-1` |
 | Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `make bench`, run `test=workload` |
 | Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `make bench`, run `test=workload` |
-| Cells | 50,000 estimated, 100,000 at most | 48,718 synthesized | `make synth` |
+| Cells | 50,000 estimated, 100,000 at most | 48,718 synthesized, 55,173 after global route | `make synth`, `grt-1` |
 | Die outline | 2:1, long side south | 231.66 x 115.83 um (2.000) | `make floorplan` |
 | Starting utilization | 52% | 51.8% | `make floorplan` |
-| SLVT share | 25% of cells at most | 0% (no repair yet) | `place-4` |
+| `aclk` tree against `clk` tree | built to its insertion | -5.2 ps at SS, -13.1 ps at FF | `cts-6`, `scripts/clock_report.tcl` |
+| SLVT share | 25% of cells at most | 0.9% | `grt-1` |
+| Scan | 8 chains, no chain across clocks | 7 x 878 to 879 on `clk`, 895 on `aclk`, shift simulation passes | `cts-6`, `make scan-sim` |
 | Coverage | 90% of lines and branches | 100% and 100% | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make mutants` |
-| Setup and hold, SS and FF, both modes | no negative slack | not yet run | |
+| Sign-off timing (extracted, both modes, every corner) | no negative slack, port registers within 30 ps | not yet run | |
 | Static IR drop | 3% per rail, 3 mW a macro | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
 
@@ -44,7 +49,9 @@ flow and floorplan checks, and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place` | the flow, one database a stage under `build/crop` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one database a stage under `build/crop` |
+| `make signoff` | every stage to GDS, then `signoff run signoff/crop.toml` and the project's own checks |
+| `make own-checks` | scan shift simulation, clock report, SLVT share and the four-state check on the latest database |
 | `make bench`, `mutants` | `signoff` on the sources only |
 | `make model` | the two Murphi models of the fragment store's access rules |
 | `make images` | the picture of the placed design |
