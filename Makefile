@@ -1,6 +1,10 @@
 # Angelfish-CROP
 
-NUM_CORES ?= 4
+# Thread counts are pinned, because placement and routing results depend on
+# them. Synthesis to placement run on 4, as in CI, and the clock tree,
+# routing and final stages on 8.
+NUM_CORES = 4
+BACKEND_CORES = 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -18,9 +22,10 @@ ORFS = $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 # The clock tree, routing and final stages each add their settings in a file
 # of their own on top of config.mk, so that a change there reruns only the
 # stages from that one on.
-ORFS_CTS = $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/cts.mk
-ORFS_ROUTE = $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/route.mk
-ORFS_FINAL = $(ORFS_RUN) DESIGN_CONFIG=$(CURDIR)/flow/final.mk
+ORFS_BACKEND = $(ORFS_RUN) NUM_CORES=$(BACKEND_CORES)
+ORFS_CTS = $(ORFS_BACKEND) DESIGN_CONFIG=$(CURDIR)/flow/cts.mk
+ORFS_ROUTE = $(ORFS_BACKEND) DESIGN_CONFIG=$(CURDIR)/flow/route.mk
+ORFS_FINAL = $(ORFS_BACKEND) DESIGN_CONFIG=$(CURDIR)/flow/final.mk
 
 # Cells barred from every stage. The platform overwrites DONT_USE_CELLS, so it
 # is passed on make's command line. DFFHQx4 has no scan twin.

@@ -249,8 +249,12 @@ stitched by placement: seven hold the ``clk`` domain and one the ``aclk`` domain
 chain crosses clocks. The synthesized netlist has 7,046 flip-flops, 895 of them on
 ``aclk``, against the architecture's estimate of about 9,000 and 1,200. The seven ``clk``
 chains hold 878 or 879 each, so all eight are about even (``scripts/scan_shift_sim.sh`` on
-the clock-tree database). In
-``shift`` both clock ports carry the 100 MHz shift clock. Clock gates are ASAP7 ``ICGx*``
+the clock-tree database). Each ``clk`` chain takes one slice of the die from west to
+east. Within a slice the flops are taken branch by branch of the clock tree, one clock
+gate's flops together, and each branch in bands by location. A scan hop between two
+branches sees their difference in arrival, tens of picoseconds at SS, and needs hold
+buffers, so keeping branches together leaves one such hop for each branch. In ``shift``
+both clock ports carry the 100 MHz shift clock. Clock gates are ASAP7 ``ICGx*``
 cells behind the wrapper ``crop_clock_gate``, with ``scan_en`` on the test enable. They
 gate each pipeline stage, the lanes, the read register and the blend-state table.
 
@@ -298,6 +302,14 @@ Macro row                 9 x 16.72 um of macros and five 7 um channels, about 1
 Cells outside the macros  6,300 of about 17,900 um2, about 35% (estimate)
 ========================  ===================================================================
 
+The RTL was frozen at commit ``cd52937``. Its synthesis (``make synth``) gives 48,718
+cells, 6,803 um2 with every flop counted at its scan flop's area, and with the 6,320 um2
+of macros that fills 52% of a core of 227.34 x 111.51 um (51.8% after rounding the die to
+the placement grid). With a 2.16 um margin the die is 231.660 x 115.830 um, 2.000 to 1,
+and 26,833 um2. This outline is now fixed, and ``scripts/check_floorplan.tcl`` holds every
+floorplan to it. After the freeze an RTL change needs a reason from a report, a review or
+a failing test.
+
 The south edge belongs to the pins, so the macros stand in one row along the north edge,
 flush with it and centered. A macro's signal pins lie on one long side, on M4. Each
 pixel's pair faces itself across one shared pin channel, with the ``lo`` macro to the
@@ -313,7 +325,9 @@ pins. The split and blend-count logic of cycle 1 sits beside the pointer map, be
 reads only the pointer word and the coverage. The read register, the assembly banks and
 the merge of each pixel sit under that pixel's pair. The lanes sit in the middle, under
 the pointer map, because every pixel feeds them. The load and flush logic sits at the
-south-east, under its pins, and the AXI4-Lite registers sit at the west edge.
+south-east, under its pins, and the AXI4-Lite registers sit at the west edge. The
+placer is timing-driven and not fenced, so this is the order that the data flow asks for
+rather than a constraint on it.
 
 The south edge carries 418 pins in the crossbar's order, from west to east: the quad bus
 (``quad_valid``, ``quad_data[0]`` to ``quad_data[155]``, ``quad_ready``), then the tile

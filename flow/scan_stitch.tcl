@@ -70,6 +70,51 @@ proc serpentine {entries band} {
   return $ordered
 }
 
+# Order a slice branch by branch of the clock tree, each branch in bands.
+# Flops behind different clock gates sit on different subtrees, whose arrivals
+# differ by tens of picoseconds, and a scan hop between them needs hold
+# buffers. Keeping each branch together leaves one such hop for each branch.
+proc by_branch {entries band} {
+  set branches [dict create]
+  foreach entry $entries {
+    lassign $entry inst x y
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $entry
+  }
+  set keyed {}
+  dict for {name members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      lassign $entry inst x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend keyed [list {} [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
+  }
+  set ordered {}
+  foreach group [serpentine_groups $keyed $band] {
+    lappend ordered {*}[serpentine $group $band]
+  }
+  return $ordered
+}
+
+# Order branches by their centres, in bands as for flops.
+proc serpentine_groups {keyed band} {
+  set rows {}
+  foreach entry $keyed {
+    lassign $entry unused x y members
+    set row [expr {$y / (8 * $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend rows [list $row $key $members]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
 # cut the clk flops into slices of equal count from west to east
 set chains {}
 set sorted [lsort -integer -index 1 $flops(clk)]
@@ -77,9 +122,9 @@ set count [llength $sorted]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * $count / $clk_chains}]
   set last [expr {($chain + 1) * $count / $clk_chains - 1}]
-  lappend chains [serpentine [lrange $sorted $first $last] $band]
+  lappend chains [by_branch [lrange $sorted $first $last] $band]
 }
-lappend chains [serpentine $flops(aclk) $band]
+lappend chains [by_branch $flops(aclk) $band]
 
 # Add a buffer at a location, from one net to another.
 proc add_buffer {block master name input output x y} {

@@ -5,3 +5,7 @@ place-3,detailed placement,-54.8,-159.1,,0,,,RTL with the final datapath
 place-4,detailed placement,-14.1,-63.2,,0,,6798,flush_ready registered before the beat counter
 cts-6,clock tree and repair,5.8,0.0,3.5,,,7428,hold is the worse of SS and FF
 grt-1,global route and repair,4.6,0.0,3.8,0,,7471,
+route-1,detailed route (cut off in pass 3),,,,,4558,,from grt-1; violations after pass 2
+place-5,detailed placement,-49.8,-803.4,,,,,scan chains stitched by clock branch
+cts-7,clock tree and repair,4.1,0.0,3.7,,,7267,scan chains stitched by clock branch
+grt-2,global route and repair,5.4,0.0,5.0,0,,7285,2918 hold buffers against 5546 in grt-1

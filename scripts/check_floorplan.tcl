@@ -56,6 +56,18 @@ if {$aspect < $aspect_min || $aspect > $aspect_max} {
 } else {
   pass [format "die %.2f x %.2f um, aspect %.3f within %s to %s" [um [$die dx]] [um [$die dy]] $aspect $aspect_min $aspect_max]
 }
+
+# Frozen outline
+# The outline was fixed at RTL freeze from 52% starting utilization, so a
+# later netlist must keep it.
+set frozen_width 231.660
+set frozen_height 115.830
+if {abs([um [$die dx]] - $frozen_width) > 0.0005 || abs([um [$die dy]] - $frozen_height) > 0.0005} {
+  fail [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+} else {
+  pass [format "die %.3f x %.3f um, as frozen" [um [$die dx]] [um [$die dy]]]
+}
+
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

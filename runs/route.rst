@@ -1,0 +1,97 @@
+Routing runs
+============
+
+The first detailed route
+------------------------
+
+``route-1`` started from the first global route (``grt-1``: no overflow, 22.7% usage,
+setup and hold met at SS and FF) with eight threads. It was cut off at the start of its
+third pass, when the session that ran it ended, so it left no database. What it showed
+before then decided the next run. Most violations, and most of the time, were on M2::
+
+    [INFO DRT-0199]   Number of violations = 22249.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   1459      0    245      0    116      0     17      0      0      0      6
+    Metal Spacing      111      0    573      0   1137      0    414      0     60      0      3      0      6
+    Short                0      1   1997     73    494     12    375     20     70     13    119      8      1
+    eolKeepOut           0      0   7833      0    847      0    584      0     69      0      3      0     18
+    [INFO DRT-0267] cpu time = 04:26:50, elapsed time = 00:34:32, memory = 17883.05 (MB), peak = 19449.87 (MB)
+
+    [INFO DRT-0199]   Number of violations = 4558.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    EOL                  0    427      0     71      0     38      0      0      0      1      0
+    Metal Spacing       56    113      0    463      0     58      0     12      0      1      0
+    Short                0    288      2    127      1     61      0      1      0      0      0
+    eolKeepOut           0   1950      0    241      0    172      0      0      0      3      0
+    [INFO DRT-0267] cpu time = 05:41:22, elapsed time = 00:43:58, memory = 19265.67 (MB), peak = 22113.43 (MB)
+
+The route was converging, but at about 40 minutes a pass it would not have ended in the
+time left. Two causes are visible in the runs before it:
+
+- The clock-tree repair inserted 4,978 hold buffers, and global-route repair 568 more,
+  into a design of about 49,600 cells. Most sit on scan-in pins. The chains were stitched
+  by location alone, so consecutive flops often hang on different clock-gate branches,
+  whose arrivals differ by about 65 ps at SS, and each such hop needs hold buffers. They
+  crowd the rows and add short M2 nets.
+- Global routing left M2 at 35% and M3 at 33% usage with the platform's adjustment of
+  0.25 on every layer, while M5 to M7 carried little. Detailed routing then found most of
+  its violations on M2 and M3.
+
+The next run took both fixes: the chains are stitched branch by branch of the clock
+tree, each branch in bands by location (``flow/scan_stitch.tcl``), which leaves one
+crossing hop for each branch in a chain, and global routing was to take 50% of M2's
+capacity and 35% of M3's. Both were judged at global route before another detailed
+route.
+
+Scan order by clock branch
+--------------------------
+
+``cts-7`` and ``grt-2`` rebuilt placement, clock tree and global route with the chains
+stitched by branch. Placement ran on 4 threads and the clock tree and routing on 8, as
+the Makefile now pins them. Hold repair needed half as many buffers::
+
+    cts-6  [INFO RSZ-0046] Found 3210 endpoints with hold violations.
+           [INFO RSZ-0032] Inserted 4978 hold buffers.
+    cts-7  [INFO RSZ-0046] Found 1561 endpoints with hold violations.
+           [INFO RSZ-0032] Inserted 2731 hold buffers.
+    grt-1  [INFO RSZ-0032] Inserted 568 hold buffers.
+    grt-2  [INFO RSZ-0032] Inserted 187 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers
+     - Cells
+     - Cell area (um2)
+     - Setup WNS at SS (ps)
+     - Hold WNS, SS / FF (ps)
+     - M2 / total usage
+     - Wire (mm)
+   * - ``grt-1``
+     - 5,546
+     - 55,173
+     - 7,471
+     - +4.6
+     - +13.7 / +3.8
+     - 37.1% / 22.7%
+     - 519
+   * - ``grt-2``
+     - 2,918
+     - 52,569
+     - 7,285
+     - +5.4
+     - +8.1 / +5.0
+     - 38.3% / 23.2%
+     - 527
+
+The placement before the tree came out worse with the new order (WNS -49.8 ps against
+-14.1 ps after detailed placement), on the lane stage-2 paths into the merge bank, and
+the clock-tree repair closed it. Wire grew by 1.6%, from the hops between branches.
+
+The M2 and M3 adjustment did not take effect: both runs report the same M2 capacity
+(527,676 and 527,672), because this ORFS reads ``FASTROUTE_TCL`` once, at the
+floorplan, and keeps the adjustments in the database. The change was taken out again.
+It has to go into a global-route hook, and it has not been run.
+
+Not run yet: detailed routing of ``grt-2``, the final stage, GDS and the sign-off run.

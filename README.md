@@ -9,23 +9,25 @@ stored fragment in four blend lanes. It is closed flat, as the level `crop`, on 
 ![crop after detailed placement](runs/crop_place.png)
 
 The design is **not signed off**. It has been taken through the clock tree and global
-routing, which meet setup and hold at SS and FF with no overflow; detailed routing, GDS
-and the whole sign-off run are still to come. Figures below name the run that gave them
-(`runs/runs.csv`, records in `runs/`).
+routing, which meet setup and hold at SS and FF with no overflow. Detailed routing, the
+GDS and the whole sign-off run are still to come: the one detailed route so far was cut
+off in its third pass (`route-1`, 4,558 violations left). Figures below name the run that
+gave them (`runs/runs.csv`, records in `runs/`). The RTL is frozen, and the outline with
+it (`doc/plan.rst`, Floorplan).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.6 ps, TNS 0 | `grt-1` (flow's own timing, estimated parasitics) |
-| Core clock, hold at SS and FF | no negative slack | +3.8 ps (worst of both) | `grt-1` |
-| AXI4-Lite clock | 2.222 ns (450 MHz) | met in the same runs | `grt-1` |
+| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +5.4 ps, TNS 0 (flow's timing, estimated parasitics) | `grt-2` |
+| Hold at SS and FF | no negative slack | +8.1 ps at SS, +5.0 ps at FF | `grt-2` |
+| AXI4-Lite clock | 2.222 ns (450 MHz) | met in the same run | `grt-2` |
 | Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `make bench`, run `test=workload` |
 | Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `make bench`, run `test=workload` |
-| Cells | 50,000 estimated, 100,000 at most | 48,718 synthesized, 55,173 after global route | `make synth`, `grt-1` |
-| Die outline | 2:1, long side south | 231.66 x 115.83 um (2.000) | `make floorplan` |
+| Cells | 50,000 estimated, 100,000 at most | 48,718 synthesized, 52,569 after global route | `make synth`, `grt-2` |
+| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `make floorplan` |
 | Starting utilization | 52% | 51.8% | `make floorplan` |
-| `aclk` tree against `clk` tree | built to its insertion | -5.2 ps at SS, -13.1 ps at FF | `cts-6`, `scripts/clock_report.tcl` |
-| SLVT share | 25% of cells at most | 0.9% | `grt-1` |
-| Scan | 8 chains, no chain across clocks | 7 x 878 to 879 on `clk`, 895 on `aclk`, shift simulation passes | `cts-6`, `make scan-sim` |
+| `aclk` tree against `clk` tree | built to its insertion | see `runs/cts.rst` and `make clock-report` | `cts-6`, `cts-7` |
+| SLVT share | 25% of cells at most | 0.8% | `grt-2` |
+| Scan | 8 chains, no chain across clocks | 7 x 878 to 879 on `clk`, 895 on `aclk` | `make scan-sim` |
 | Coverage | 90% of lines and branches | 100% and 100% | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make mutants` |
 | Sign-off timing (extracted, both modes, every corner) | no negative slack, port registers within 30 ps | not yet run | |
