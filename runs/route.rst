@@ -89,6 +89,17 @@ The placement before the tree came out worse with the new order (WNS -49.8 ps ag
 -14.1 ps after detailed placement), on the lane stage-2 paths into the merge bank, and
 the clock-tree repair closed it. Wire grew by 1.6%, from the hops between branches.
 
+On ``grt-2`` the project's checks pass: the scan shift simulation checks 23,138 bits on
+all eight chains with no miss, SLVT is 0.8% of the cells, and the clock report gives::
+
+    clock_report: slow clk             6151    312.0    350.9    394.5     82.5
+    clock_report: slow aclk             895    347.9    355.1    361.3     13.4
+    clock_report: fast clk             6151    194.4    216.8    239.5     45.1
+    clock_report: fast aclk             895    207.7    211.8    215.9      8.2
+
+The ``clk`` registers still spread by 82.5 ps at SS across the clock-gate branches, which
+the sign-off limit of 30 ps for registers on port paths may not allow.
+
 The M2 and M3 adjustment did not take effect: both runs report the same M2 capacity
 (527,676 and 527,672), because this ORFS reads ``FASTROUTE_TCL`` once, at the
 floorplan, and keeps the adjustments in the database. The change was taken out again.

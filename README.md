@@ -25,9 +25,9 @@ it (`doc/plan.rst`, Floorplan).
 | Cells | 50,000 estimated, 100,000 at most | 48,718 synthesized, 52,569 after global route | `make synth`, `grt-2` |
 | Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `make floorplan` |
 | Starting utilization | 52% | 51.8% | `make floorplan` |
-| `aclk` tree against `clk` tree | built to its insertion | see `runs/cts.rst` and `make clock-report` | `cts-6`, `cts-7` |
+| `aclk` tree against `clk` tree | built to its insertion | mean +4.2 ps at SS, -5.1 ps at FF; `clk` skew 82.5 ps at SS | `grt-2`, `make clock-report` |
 | SLVT share | 25% of cells at most | 0.8% | `grt-2` |
-| Scan | 8 chains, no chain across clocks | 7 x 878 to 879 on `clk`, 895 on `aclk` | `make scan-sim` |
+| Scan | 8 chains, no chain across clocks | 7 x 878 to 879 on `clk`, 895 on `aclk`; shift simulation 23,138 bits, 0 misses | `grt-2`, `make scan-sim` |
 | Coverage | 90% of lines and branches | 100% and 100% | `make mutants` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make mutants` |
 | Sign-off timing (extracted, both modes, every corner) | no negative slack, port registers within 30 ps | not yet run | |
