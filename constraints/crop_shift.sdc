@@ -9,6 +9,14 @@ create_clock -name aclk -period 10000 [get_ports aclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Crossings between clk and aclk
+# aclk reaches the block from the chip's own divider and distribution, so its port edge may
+# lead or lag clk's by up to 25 ps. Add that skew to both directions of every crossing.
+set_clock_uncertainty -from clk -to aclk -setup 58
+set_clock_uncertainty -from clk -to aclk -hold 33
+set_clock_uncertainty -from aclk -to clk -setup 58
+set_clock_uncertainty -from aclk -to clk -hold 33
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

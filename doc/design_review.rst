@@ -92,8 +92,8 @@ plan as fixed in Angelfish-CROP plan.
      - A state spans two AXI4-Lite words and the lanes read it pass by pass, so a quad
        between the two writes blends with half old and half new state.
      - medium
-     - A quad copies its state once, at issue, and a state's two words take effect
-       together. ``aresetn`` holds the quad port closed while it clears the states.
+     - A quad copies its state once, when it is accepted, and a state's two words take
+       effect together. ``aresetn`` holds the quad port closed while it clears the states.
      - ``test=states``
    * - R11
      - An ``aclk`` command level is seen in two ``clk`` cycles and runs twice, and a

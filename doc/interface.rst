@@ -419,10 +419,13 @@ constant byte whose strobe is low keeps state n's value. Reading ``BLEND_CTRL[n]
 returns the committed word, not the staging word. The staging word keeps its value
 after a commit and resets to 0x0000_0101.
 
-A quad takes a copy of its state once, when it issues, and blends every pass with that
-copy. Every quad accepted after the response of a committing write uses the new state.
-A quad accepted before the response may use either, and once one quad uses the new state
-every later quad does.
+A quad takes a copy of its state once, when it is accepted at the quad port, and blends
+every pass with that copy, wherever it waits in the queue. The outcome is fixed at the
+ports: a quad accepted on or before the ``aclk`` edge of the committing write's handshake
+(``s_axi_wvalid`` and ``s_axi_wready`` high) uses the old state, and every quad accepted
+after that edge uses the new state. So every quad accepted once ``s_axi_bvalid`` of the
+committing write is high uses the new state, and a quad never blends with a mix of old
+and new words.
 
 Resets
 ------
@@ -450,8 +453,12 @@ Resets
   progress is abandoned without a response. They stay low until the release edge.
 - Blend states, the staging word and ``ERROR`` return to their reset values.
 - ``quad_ready`` is low from the second ``clk`` cycle after the reset edge through the
-  first ``clk`` cycle after the release edge, and no quad issues over the same span. Quads already issued finish with
-  the state they copied. Queued quads issue after the release, with the reset states.
+  first ``clk`` cycle after the release edge, and no quad issues over the same span. The
+  states return to their reset values on the first ``aclk`` edge after the reset edge,
+  so a quad accepted on the reset edge or on the ``clk`` edge after it still copies the
+  state from before the reset. Every quad accepted before the port closes, whether it
+  has issued or waits in the queue, finishes with the state it copied at acceptance.
+  Quads accepted after the release copy the reset states.
 - The phase, the tile, a load or flush in progress and the counters are not affected.
   A command whose write completed before the reset edge still takes effect.
 

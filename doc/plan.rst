@@ -64,7 +64,11 @@ Pipeline
 --------
 
 A quad waits in a four-entry input queue, which is registered at the port and drives
-``quad_ready`` from a flip-flop. The input register takes the head of the queue on the
+``quad_ready`` from a flip-flop. On acceptance the queue also stores a copy of the quad's
+blend state, selected 16:1 from the state table, and that copy travels with the quad
+through the input register to the lanes. It is the state the quad blends with on every
+pass, so a later state write or an ``aresetn`` never changes an accepted quad, and the
+outcome is decided at the port where the host sees it. The input register takes the head of the queue on the
 edge that starts a read slot, and only when it is empty, so a quad that nothing holds is
 read in its first cycle there. That cycle is cycle 0.
 
@@ -72,8 +76,7 @@ In cycle 0 the quad issues when the phase allows it, its 8-bit address matches n
 scoreboard entry and no heavy hold is set. The nine macros are read at its address
 whenever the input register holds a quad in a read slot. The read is harmless when the
 quad does not issue, so the macro enables do not wait for the hazard decision. On issue
-the quad takes a scoreboard entry and a copy of its blend state, selected 16:1 from the
-state table. That copy is the state it blends with on every pass.
+the quad takes a scoreboard entry.
 
 A blend is one stored fragment that the quad's coverage touches, so a quad has at most
 16. Blends are numbered pixel by pixel in ascending fragment order and go to the lanes
@@ -235,6 +238,14 @@ is held for two ``clk`` cycles, so that an ``aclk`` edge samples it. There are n
 synchronizers and no asynchronous domain. Two trees from separate ports would differ by
 about 70 ps of insertion (estimate), which every ``aclk`` to ``clk`` path would lose at
 the FF corner, so the ``aclk`` tree is built to the insertion of the ``clk`` tree.
+
+Matching the trees inside the block can't correct skew between the two clock ports. The
+chip divides ``aclk`` and distributes it on its own, so its edge may reach the block
+earlier or later than ``clk``'s. The block allows for a port skew of at most 25 ps either
+way: every crossing, in both directions, carries 25 ps more uncertainty than the clock's
+own (58 ps for setup and 33 ps for hold). Chip integration must hold the ``clk`` to
+``aclk`` skew at the block's ports within 25 ps and check it at the chip level, as the
+integration notes say.
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is
 registered once at the port and then distributed. The flip-flops behind the handshake

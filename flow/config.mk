@@ -33,10 +33,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan
-# The die is 2:1 and the core is sized from the synthesized netlist, scan
-# flops included, so that cells and macros fill CROP_UTILIZATION percent.
-export CROP_UTILIZATION = 52
-export CROP_ASPECT = 2.0
+# The outline was fixed at RTL freeze, where the synthesized cells, scan flops
+# included, and the macros filled 52% of the core at 2:1.
+export CROP_DIE_WIDTH = 231.660
+export CROP_DIE_HEIGHT = 115.830
 export CROP_CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(CROP_FLOW)/floorplan_size.tcl
 export FOOTPRINT_TCL = $(CROP_FLOW)/pin_placement.tcl

@@ -22,19 +22,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# solve (2H - 2m)(H - 2m) = area / utilization for the die height H
-set utilization [expr {$::env(CROP_UTILIZATION) / 100.0}]
-set aspect $::env(CROP_ASPECT)
+# take the outline fixed at RTL freeze
+set width $::env(CROP_DIE_WIDTH)
+set height $::env(CROP_DIE_HEIGHT)
 set margin $::env(CROP_CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# round the die to the placement grid
-set height [expr {ceil($height / 0.27) * 0.27}]
-set width [expr {$aspect * $height}]
 set core_width [expr {$width - 2.0 * $margin}]
 set core_height [expr {$height - 2.0 * $margin}]
 

@@ -61,6 +61,7 @@ module crop
 
   logic head_valid;
   logic [QUAD_BITS-1:0] head_quad;
+  logic [STATE_BITS-1:0] head_state;
   logic pop;
   logic queue_empty;
 
@@ -182,8 +183,10 @@ module crop
     .quad_valid(quad_valid),
     .quad_ready(quad_ready),
     .quad_data(quad_data),
+    .states(states),
     .head_valid(head_valid),
     .head_quad(head_quad),
+    .head_state(head_state),
     .pop(pop),
     .empty(queue_empty)
   );
@@ -194,9 +197,9 @@ module crop
     .scan_en(scan_en),
     .head_valid(head_valid),
     .head_quad(head_quad),
+    .head_state(head_state),
     .pop(pop),
     .issue_enable(issue_enable),
-    .states(states),
     .heavy_hold(heavy_hold),
     .write_valid(write_valid),
     .issue_valid(issue_valid),

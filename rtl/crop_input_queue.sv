@@ -11,8 +11,10 @@ module crop_input_queue
   input  logic quad_valid,
   output logic quad_ready,
   input  logic [QUAD_BITS-1:0] quad_data,
+  input  logic [STATES*STATE_BITS-1:0] states,
   output logic head_valid,
   output logic [QUAD_BITS-1:0] head_quad,
+  output logic [STATE_BITS-1:0] head_state,
   input  logic pop,
   output logic empty
 );
@@ -25,14 +27,21 @@ module crop_input_queue
   logic [2:0] count;
   logic [2:0] count_next;
   logic [QUAD_BITS-1:0] entries [DEPTH];
+  logic [STATE_BITS-1:0] entry_states [DEPTH];
+  logic [STATE_BITS-1:0] accepted_state;
 
   assign push = quad_valid & quad_ready;
   assign count_next = count + 3'(push) - 3'(pop);
 
-  // Store pushed quads
+  // Copy the selected blend state when the quad is accepted, so that a later state write
+  // or an aresetn does not change how an accepted quad blends.
+  assign accepted_state = states[STATE_BITS*quad_data[155:152] +: STATE_BITS];
+
+  // Store pushed quads with their states
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clock;
     logic [QUAD_BITS-1:0] entry;
+    logic [STATE_BITS-1:0] entry_state;
 
     crop_clock_gate u_gate (
       .clk(clk),
@@ -43,9 +52,11 @@ module crop_input_queue
 
     always_ff @(posedge entry_clock) begin
       entry <= quad_data;
+      entry_state <= accepted_state;
     end
 
     assign entries[i] = entry;
+    assign entry_states[i] = entry_state;
   end
 
   // Advance pointers and occupancy
@@ -73,6 +84,7 @@ module crop_input_queue
 
   assign head_valid = (count != 3'd0);
   assign head_quad = entries[read_pointer];
+  assign head_state = entry_states[read_pointer];
   assign empty = (count == 3'd0);
 
 endmodule

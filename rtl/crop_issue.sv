@@ -8,9 +8,9 @@ module crop_issue
   input  logic scan_en,
   input  logic head_valid,
   input  logic [QUAD_BITS-1:0] head_quad,
+  input  logic [STATE_BITS-1:0] head_state,
   output logic pop,
   input  logic issue_enable,
-  input  logic [STATES*STATE_BITS-1:0] states,
   input  logic heavy_hold,
   input  logic write_valid,
   output logic issue_valid,
@@ -28,10 +28,10 @@ module crop_issue
   logic even;
   logic in_valid;
   logic [QUAD_BITS-1:0] in_quad;
+  logic [STATE_BITS-1:0] in_state;
   logic in_clock;
   logic load_input;
   logic [ADDRESS_BITS-1:0] in_address;
-  logic [3:0] in_state_index;
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0][ADDRESS_BITS-1:0] entry_address;
   logic [1:0] tail;
@@ -61,6 +61,7 @@ module crop_issue
 
   always_ff @(posedge in_clock) begin
     in_quad <= head_quad;
+    in_state <= head_state;
   end
 
   always_ff @(posedge clk) begin
@@ -74,7 +75,6 @@ module crop_issue
   end
 
   assign in_address = in_quad[151:144];
-  assign in_state_index = in_quad[155:152];
 
   // Compare against quads in flight
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
@@ -121,7 +121,7 @@ module crop_issue
   assign issue_address = in_address;
   assign issue_colors = in_quad[127:0];
   assign issue_coverage = in_quad[143:128];
-  assign issue_state = states[STATE_BITS*in_state_index +: STATE_BITS];
+  assign issue_state = in_state;
 
   // Read every macro in a read slot without waiting for the hazard check
   assign read_enable = in_valid & even;
