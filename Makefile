@@ -53,7 +53,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/timing_report.tcl flow/global_place_pos
   flow/detail_place_post.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/corner_report.tcl \
   constraints/crop_flow.sdc constraints/crop_func.sdc
-ROUTE_INPUTS = flow/route.mk flow/global_route_post.tcl
+ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl
 FINAL_INPUTS = flow/final.mk flow/final_report_pre.tcl flow/final_report_post.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates, so

@@ -1,6 +1,7 @@
-# Clock tree insertion report
+# Clock tree insertion and port register report
 
 set limit 30.0
+set port_limit 30.0
 set corners {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
 
 if {![info exists ::env(CROP_CHECK_ODB)] || ![file exists $::env(CROP_CHECK_ODB)]} {
@@ -14,6 +15,7 @@ if {![info exists ::env(CROP_CORNER)]} {
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   set failures 0
   set summary {}
+  set ports {}
   foreach corner [dict keys $corners] {
     puts "clock_report: $corner corner of $database"
     set ::env(CROP_CORNER) $corner
@@ -22,8 +24,21 @@ if {![info exists ::env(CROP_CORNER)]} {
     if {[llength $lines]} {
       puts [join $lines "\n"]
     }
+
+    # Take the figures, and fail the corner if any is missing.
     set found [lsearch -inline -regexp $lines "^clock_report: $corner mean "]
-    if {![regexp {mean clk ([-0-9.]+) aclk ([-0-9.]+) difference ([-0-9.]+)} $found -> clk aclk difference]} {
+    set missing [expr {![regexp {mean clk ([-0-9.]+) aclk ([-0-9.]+) difference ([-0-9.]+)} $found -> \
+      clk aclk difference]}]
+    set worst {}
+    foreach clock {clk aclk} {
+      set found [lsearch -inline -regexp $lines "^clock_report: $corner port $clock "]
+      if {[regexp {([-+0-9.]+)$} $found -> deviation]} {
+        lappend worst $deviation
+      } else {
+        set missing 1
+      }
+    }
+    if {$missing} {
       puts "clock_report: FAIL, the $corner session gave no figures (exit $status)"
       puts [join [lrange [split $output "\n"] end-15 end] "\n"]
       incr failures
@@ -33,6 +48,7 @@ if {![info exists ::env(CROP_CORNER)]} {
       incr failures
     }
     lappend summary [format "  %-6s %10.1f %10.1f %12.1f" $corner $clk $aclk $difference]
+    lappend ports [format "  %-6s %10s %10s" $corner {*}$worst]
   }
   unset ::env(CROP_CORNER)
 
@@ -40,12 +56,16 @@ if {![info exists ::env(CROP_CORNER)]} {
     puts "clock_report: mean insertion in ps"
     puts [format "  %-6s %10s %10s %12s" corner clk aclk aclk-clk]
     puts [join $summary "\n"]
+    puts "clock_report: largest port register deviation from the mean arrival in ps"
+    puts [format "  %-6s %10s %10s" corner clk aclk]
+    puts [join $ports "\n"]
   }
   if {$failures} {
     puts "clock_report: FAIL in $failures corners"
     exit 1
   }
-  puts "clock_report: PASS, aclk within $limit ps of clk at both corners"
+  puts "clock_report: PASS, aclk within $limit ps of clk and port registers within $port_limit ps of the mean\
+    at both corners"
   exit 0
 }
 
@@ -99,16 +119,16 @@ proc spread {pins} {
 
 puts [format "clock_report: %s %-10s %9s %8s %8s %8s %8s" $corner tree registers min mean max skew]
 foreach clock {clk aclk} {
-  set pins {}
+  set registers($clock) {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend pins $pin
+      lappend registers($clock) $pin
     }
   }
-  if {![llength $pins]} {
+  if {![llength $registers($clock)]} {
     error "clock_report: no register on $clock"
   }
-  lassign [spread $pins] count minimum mean($clock) maximum
+  lassign [spread $registers($clock)] count minimum mean($clock) maximum
   puts [format "clock_report: %s %-10s %9d %8.1f %8.1f %8.1f %8.1f" $corner $clock $count \
     $minimum $mean($clock) $maximum [expr {$maximum - $minimum}]]
 }
@@ -132,11 +152,111 @@ if {$unclocked} {
   puts "clock_report: $corner note, $unclocked macro clock pins reached by no clock"
 }
 
+# Find the registers and macros at the ports: those that an input reaches
+# through logic alone, and those that reach an output the same way.
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk aclk scan_en}} {
+    lappend inputs $port
+  }
+}
+set reached {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set reached [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set reached [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "clock_report: $corner [llength $inputs] inputs and [llength [all_outputs]] outputs reach or leave\
+  [dict size $reached] cells"
+
+# Time the port registers as the port budgets do: each register midway
+# between its early and late arrival, against mean_clock_arrival. The early
+# arrival is about 4% below the late one even without derates, because it
+# takes the low end of each pin's Liberty capacitance range, so the mean here
+# sits below the tree table's.
+proc midway {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "clock_report: no arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set port_failures {}
+puts "clock_report: $corner port registers against the mean arrival of every register, midway between early and late"
+puts [format "clock_report: %s %-9s %9s %8s %8s %8s %8s %8s" $corner port registers min mean max "all mean" worst]
+foreach clock {clk aclk} {
+  set sum 0.0
+  set candidates $registers($clock)
+  foreach pin $registers($clock) {
+    set sum [expr {$sum + [midway $pin]}]
+  }
+  set average [expr {$sum / [llength $registers($clock)]}]
+  set signoff_mean [mean_clock_arrival $clock]
+
+  # Stop if the two means count different registers.
+  if {abs($average - $signoff_mean) > 0.1} {
+    error [format "clock_report: mean arrival on %s %.2f ps, but mean_clock_arrival gives %.2f ps" $clock \
+      $average $signoff_mean]
+  }
+  foreach pin $macros {
+    if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      lappend candidates $pin
+    }
+  }
+
+  # Rank the port registers by their distance from the mean.
+  set ranked {}
+  set over 0
+  foreach pin $candidates {
+    if {[dict exists $reached [get_full_name [get_cells -of_objects $pin]]]} {
+      set time [midway $pin]
+      set deviation [expr {$time - $signoff_mean}]
+      lappend ranked [list [expr {abs($deviation)}] $deviation $time $pin]
+      if {abs($deviation) > $port_limit} {
+        incr over
+      }
+    }
+  }
+  if {![llength $ranked]} {
+    error "clock_report: no port register on $clock"
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set times [lmap entry $ranked {lindex $entry 2}]
+  set worst($clock) [lindex $ranked 0 1]
+  puts [format "clock_report: %s port %-4s %9d %8.1f %8.1f %8.1f %8.1f %+8.1f" $corner $clock [llength $ranked] \
+    [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::max {*}$times] $signoff_mean $worst($clock)]
+
+  # List the worst few with the buffer that drives each.
+  foreach entry [lrange $ranked 0 4] {
+    lassign $entry distance deviation time pin
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    puts [format "clock_report: %s   %+6.1f ps %s from %s" $corner $deviation [get_full_name $pin] \
+      [get_full_name [get_cells -of_objects [lindex $driver 0]]]]
+  }
+  if {$over} {
+    lappend port_failures [format "clock_report: FAIL, %s %d of %d port registers on %s over %.0f ps from the mean,\
+      worst %+.1f ps" $corner $over [llength $ranked] $clock $port_limit $worst($clock)]
+  }
+}
+
 # Compare the trees' mean insertion.
+set failed 0
 set difference [expr {$mean(aclk) - $mean(clk)}]
 puts [format "clock_report: %s mean clk %.1f aclk %.1f difference %.1f ps" $corner $mean(clk) $mean(aclk) $difference]
 if {abs($difference) > $limit} {
   puts [format "clock_report: FAIL, %s aclk tree %.1f ps from the clk tree, %.0f ps allowed" $corner $difference $limit]
-  exit 1
+  set failed 1
 }
-exit 0
+foreach line $port_failures {
+  puts $line
+  set failed 1
+}
+exit $failed
