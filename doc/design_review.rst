@@ -119,3 +119,38 @@ plan as fixed in Angelfish-CROP plan.
      - ``quad_ready`` follows the next phase, so it is low from the edge on which the
        phase becomes ``FLUSH``, and the flush also waits for ``quad_ready`` low.
      - message model (``make model``), ``test=commands``
+   * - R14
+     - Found by a second review. Every command toggle starts at 0. After one LOAD and
+       one FLUSH the FLUSH toggle and the core's copy are 1, and the next tile is in
+       ``BLEND``. ``aresetn`` alone clears the toggle, the running core sees a change and
+       takes it as a FLUSH. After one LOAD, ``rst_n`` alone would clear the core's copy
+       and start a LOAD at the release. An even number of commands hides both.
+     - high
+     - Already handled. The core's copy of each toggle has no reset and follows the
+       toggle, with commands ignored, through either reset and one ``clk`` cycle past
+       the ``aresetn`` release, so a reset never creates a command.
+     - ``test=axi_reset`` (after one and two FLUSH commands), ``test=core_reset`` (after
+       one to four LOADs); each fails on a copy of the RTL whose detector does not follow
+   * - R15
+     - Found by a second review. Five light quads to one address use state 3. One has
+       issued and four wait in the queue when ``aresetn`` alone clears the states, and
+       the four, which copied nothing yet, blend with the reset state. A rewrite of
+       state 3 after acceptance has the same effect, and the host can't see which quads
+       have issued.
+     - high
+     - Fixed. A quad copies its state into the queue when it is accepted, and the copy
+       travels with it to the lanes, so the outcome of a state write or an ``aresetn``
+       is decided at the quad port.
+     - ``test=axi_reset`` and ``test=states`` (five quads to one address, and a sweep of
+       acceptance across the committing write); both fail on the RTL before the fix
+   * - R16
+     - Found by a second review. The chip divides ``aclk`` and distributes it on its own,
+       so its port edge may reach the block 25 ps after ``clk``'s. A crossing closed to
+       zero hold slack inside the block then misses hold by 17 ps on the chip, and
+       matched trees inside the block can't correct skew at the ports.
+     - medium
+     - Fixed. Every crossing carries 25 ps more setup and hold uncertainty in both
+       directions, and the integration notes ask the chip to hold the port skew within
+       25 ps and check it.
+     - sign-off hold and setup in both modes (``constraints/crop_func.sdc``,
+       ``constraints/crop_shift.sdc``)

@@ -321,6 +321,11 @@ and 26,833 um2. This outline is now fixed, and ``scripts/check_floorplan.tcl`` h
 floorplan to it. After the freeze an RTL change needs a reason from a report, a review or
 a failing test.
 
+One change has been made since. A review of the plan found that quads waiting in the
+queue took the reset states after an ``aresetn``, so a quad now copies its blend state
+when it is accepted (Angelfish-CROP design review, R15). Its synthesis gives 48,375
+cells, 6,830 um2 at scan-flop area, which fills 51.9% of the frozen core.
+
 The south edge belongs to the pins, so the macros stand in one row along the north edge,
 flush with it and centered. A macro's signal pins lie on one long side, on M4. Each
 pixel's pair faces itself across one shared pin channel, with the ``lo`` macro to the

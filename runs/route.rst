@@ -105,4 +105,60 @@ The M2 and M3 adjustment did not take effect: both runs report the same M2 capac
 floorplan, and keeps the adjustments in the database. The change was taken out again.
 It has to go into a global-route hook, and it has not been run.
 
-Not run yet: detailed routing of ``grt-2``, the final stage, GDS and the sign-off run.
+``route-2``, the detailed route of ``grt-2``, repeated ``route-1``'s first pass almost
+exactly (22,748 violations against 22,249, 8,091 of them eolKeepOut on M2, 38 minutes),
+so halving the hold buffers did not ease M2. It was stopped in its second pass when the
+RTL changed, and left no database.
+
+State copy at acceptance
+------------------------
+
+The RTL changed after the freeze for one reason from a review: a quad now copies its
+blend state when it is accepted, not when it issues (Angelfish-CROP design review,
+R15). The same run took the 25 ps allowance for skew between the ``clk`` and ``aclk``
+ports on every crossing (R16), the outline fixed at freeze, and the M2 and M3
+adjustment, now set in a global-route hook (``flow/global_route_pre.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Cell area (um2)
+     - Setup WNS at SS (ps)
+     - Hold WNS, SS / FF (ps)
+     - Hold buffers
+   * - ``place-6``
+     - 48,375 synthesized
+     - 6,830 at scan-flop area (51.9%)
+     - -24.1
+     -
+     -
+   * - ``cts-8``
+     - 52,019
+     - 7,302
+     - +3.5
+     - +6.2 / +3.7
+     - 2,597
+   * - ``grt-3``
+     - 52,409
+     - 7,330
+     - +5.2
+     - +15.8 / +2.4
+     - 389 more
+
+The adjustment took effect this time. Global routing had no overflow, and demand moved
+from M2 and M3 to the layers above::
+
+    grt-2  M2 202,041  M3 245,455  M4 155,047  M5 64,408  M6 79,600  M7 5,065
+    grt-3  M2 149,925  M3 223,844  M4 182,164  M5 89,712  M6 102,136  M7 10,158
+
+The clock report on ``grt-3`` now also checks the registers on port paths against their
+clock's mean arrival. Two ``clk`` port registers miss the project's 30 ps at SS, both
+scan-chain ends in the merge (``u_merge.g_slot[11].color[3]`` at +42.8 ps and
+``g_slot[0].color[0]`` at +42.6 ps), which the placement chose before the tree existed.
+At FF the worst is +24.4 ps, and every ``aclk`` port register lies within 6.2 ps::
+
+    clock_report: slow port clk       1116    317.4    350.5    384.4    341.6    +42.8
+    clock_report: slow port aclk       575    344.4    350.7    354.9    350.6     -6.2
+    clock_report: fast port clk       1116    193.6    218.4    237.9    213.4    +24.4

@@ -9,3 +9,7 @@ route-1,detailed route (cut off in pass 3),,,,,4558,,from grt-1; violations afte
 place-5,detailed placement,-49.8,-803.4,,,,,scan chains stitched by clock branch
 cts-7,clock tree and repair,4.1,0.0,3.7,,,7267,scan chains stitched by clock branch
 grt-2,global route and repair,5.4,0.0,5.0,0,,7285,2918 hold buffers against 5546 in grt-1
+route-2,detailed route (stopped in pass 2),,,,,22748,,from grt-2; violations after pass 1; stopped when the RTL changed
+place-6,detailed placement,-24.1,-445.7,,,,6830,state copied at acceptance; 25 ps port skew on crossings
+cts-8,clock tree and repair,3.5,0.0,3.7,,,7302,2597 hold buffers
+grt-3,global route and repair,5.2,0.0,2.4,0,,7330,M2 0.5 and M3 0.35 adjustment in a global-route hook

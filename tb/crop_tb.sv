@@ -9,7 +9,7 @@ module crop_tb;
   // Sizes
   localparam int BEATS = 1152;
   localparam int BLEND_OPEN_EDGES = 3;
-  localparam int TILE_SLOTS = 12;
+  localparam int TILE_SLOTS = 13;
   localparam int QUAD_SLOTS = 4096;
   localparam int ALT_SLOTS = 2048;
   localparam int WORD_SLOTS = 8192;
@@ -34,6 +34,17 @@ module crop_tb;
   localparam logic [31:0] CMD_FLUSH = 32'h2;
   localparam logic [31:0] POINTER_ERROR = 32'h1;
   localparam logic [31:0] COMMAND_ERROR = 32'h2;
+
+  // Directed tile and blend states
+  // The cases fill at most 12 tile slots, so the directed tile takes the last one.
+  localparam int DIRECTED_TILE = TILE_SLOTS - 1;
+  localparam int DIRECTED_FIRST = QUAD_SLOTS - 256;
+  localparam logic [63:0] SINGLE_POINTERS = 64'h0100_0100_0100_0100;
+  localparam logic [31:0] RESET_CONTROL = 32'h0000_0101;
+  localparam logic [31:0] OLD_CONTROL = 32'h0000_1C1A;
+  localparam logic [31:0] OLD_CONSTANT = 32'h6080_A0C0;
+  localparam logic [31:0] NEW_CONTROL = 32'h0000_1D1B;
+  localparam logic [31:0] NEW_CONSTANT = 32'h3050_7090;
 
   // Run options
   string test_name;
@@ -303,9 +314,21 @@ module crop_tb;
   longint probe_response_edge;
   bit flush_started;
 
-  // State commits seen by quads in flight
-  longint commit_response_edge [COMMIT_SLOTS];
+  // Handshake edges of the state commits that window quads are judged against
   longint commit_take_edge [COMMIT_SLOTS];
+
+  // LOAD and FLUSH writes answered OKAY since the last aresetn, whose low bits are the toggles
+  int load_commands;
+  int flush_commands;
+
+  // Outputs counted while a directed test watches for a false command
+  bit watch_on;
+  int watch_flush_valid;
+  int watch_load_ready;
+
+  // Quads offered for one cycle, to be taken on a planned edge
+  int timed_quad [4];
+  longint timed_edge [4];
 
   // ---------------------------------------------------------------------
   // Engine steps
@@ -363,6 +386,16 @@ module crop_tb;
   function automatic void port_checks();
     bit in_axi_reset;
 
+    // Outputs that a false command would raise
+    if (watch_on && sample_flush_valid) begin
+      if (watch_flush_valid == 0) fail("flush_valid rose with no FLUSH command since the reset");
+      watch_flush_valid++;
+    end
+    if (watch_on && sample_load_ready) begin
+      if (watch_load_ready == 0) fail("load_ready rose with no LOAD command since the reset");
+      watch_load_ready++;
+    end
+
     // load_ready
     if (sample_load_ready && !(load_allow && cycle < load_allow_until)) begin
       fail("load_ready is high outside the LOAD phase");
@@ -384,7 +417,7 @@ module crop_tb;
     if (sample_quad_ready && !(quad_allow && cycle >= quad_allow_from && cycle < quad_allow_until)) begin
       fail("quad_ready is high outside the BLEND phase");
     end
-    in_axi_reset = axi_reset_edge != NEVER && cycle > axi_reset_edge && cycle < axi_release_edge;
+    in_axi_reset = axi_reset_edge != NEVER && cycle > axi_reset_edge && cycle <= axi_release_edge;
     if (sample_quad_ready && in_axi_reset) begin
       fail("quad_ready is high while aresetn is asserted");
     end
@@ -457,6 +490,20 @@ module crop_tb;
       last_offer = cycle;
       if (sample_quad_ready) begin
         accept_edge[probe_quad] = cycle + 1;
+      end
+    end
+  endfunction
+
+  function automatic void timed_step();
+    for (int i = 0; i < 4; i++) begin
+      if (timed_edge[i] == cycle + 1) begin
+        timed_edge[i] = NEVER;
+        quad_valid = 1'b1;
+        quad_data = quads[timed_quad[i]][155:0];
+        last_offer = cycle;
+        if (sample_quad_ready) begin
+          accept_edge[timed_quad[i]] = cycle + 1;
+        end
       end
     end
   endfunction
@@ -543,6 +590,8 @@ module crop_tb;
       axi_reset_edge = next_edge;
       axi_release_edge = NEVER;
       axi_reset_hold = 2;
+      load_commands = 0;
+      flush_commands = 0;
       $display("[%0d] aresetn asserted, reset edge %0d", cycle, next_edge);
     end else if (axi_release_request) begin
       axi_release_request = 0;
@@ -650,6 +699,10 @@ module crop_tb;
       wr_resp[slot] = sample_bresp;
       wr_done[slot] = 1;
       wr_pending = -1;
+      if (wr_address[slot][11:2] == REG_CMD[11:2] && wr_strobe[slot][0] && sample_bresp == OKAY) begin
+        if (wr_data[slot][1:0] == 2'b01) load_commands++;
+        if (wr_data[slot][1:0] == 2'b10) flush_commands++;
+      end
     end
     if (r_take && rd_pending >= 0) begin
       slot = rd_pending % AXI_SLOTS;
@@ -699,6 +752,7 @@ module crop_tb;
       port_checks();
       quad_step();
       probe_step();
+      timed_step();
       load_step();
       flush_step();
       if (!aclk) begin
@@ -1007,7 +1061,7 @@ module crop_tb;
                      record[127:0], record[255:128], record[383:256], record[511:384]);
   endfunction
 
-  // Windows: quads whose state the specification leaves open
+  // Window quads: several outcomes are recorded, and the edge that took the quad picks one
   int window_count;
   int window_base;
   bit window_address [256];
@@ -1048,24 +1102,18 @@ module crop_tb;
     check_windows(first_quad, last_quad);
   endfunction
 
-  // A window quad may use any version of its state that is not older than
-  // every commit answered before it was taken, and versions never go back
-  // along the order of acceptance.
+  // A kind 0 window quad uses the last state version whose commit handshake
+  // came before the edge that took it. A kind 1 quad is applied exactly when taken.
   function automatic void check_windows(input int first_quad, input int last_quad);
-    int previous [8];
     int chosen;
+    int expected;
     int group;
     int kind;
     int quad;
     int versions;
-    int lower;
-    int upper;
     int counts [8];
     logic [575:0] seen;
     string summary;
-    for (int g = 0; g < 8; g++) begin
-      previous[g] = 0;
-    end
     for (int v = 0; v < 8; v++) begin
       counts[v] = 0;
     end
@@ -1076,34 +1124,28 @@ module crop_tb;
       kind = window_word(window, 4);
       group = window_word(window, 5);
       seen = record_of(window_word(window, 0), 1, 0);
+      expected = 0;
       if (kind == 1) begin
-        lower = accept_edge[quad] != NEVER ? 1 : 0;
-        upper = lower;
+        expected = accept_edge[quad] != NEVER ? 1 : 0;
+      end else if (accept_edge[quad] == NEVER) begin
+        fail($sformatf("window quad %0d was never taken", quad));
       end else begin
-        lower = previous[group];
-        upper = versions - 1;
         for (int v = 1; v < versions; v++) begin
-          if (accept_edge[quad] == NEVER) begin
-            fail($sformatf("window quad %0d was never taken", quad));
-          end else begin
-            if (commit_response_edge[8 * group + v] < accept_edge[quad] && lower < v) lower = v;
-            if (commit_take_edge[8 * group + v] > accept_edge[quad] + 64 && upper >= v) upper = v - 1;
-          end
+          if (commit_take_edge[8 * group + v] < accept_edge[quad]) expected = v;
         end
       end
       chosen = -1;
-      for (int v = lower; v <= upper; v++) begin
+      for (int v = 0; v < versions; v++) begin
         if (chosen < 0 && seen === alts[window_word(window, 2) + v]) chosen = v;
       end
-      if (chosen < 0) begin
-        fail($sformatf("window quad %0d at address %0d matches no allowed version (%0d to %0d)",
-                       quad, window_word(window, 0), lower, upper));
+      if (chosen != expected) begin
+        fail($sformatf("window quad %0d at address %0d, taken on edge %0d, matches version %0d, expected %0d",
+                       quad, window_word(window, 0), accept_edge[quad], chosen, expected));
         $display("  seen %s", show_record(seen));
         for (int v = 0; v < versions; v++) begin
           $display("  v%0d   %s", v, show_record(alts[window_word(window, 2) + v]));
         end
       end else begin
-        if (kind == 0) previous[group] = chosen;
         counts[chosen]++;
       end
     end
@@ -1240,6 +1282,198 @@ module crop_tb;
              cycle, label, count - 1 - skip, best_shift);
     return best_shift;
   endfunction
+
+  // ---------------------------------------------------------------------
+  // Directed tile: one fragment in every pixel. A quad that covers whole
+  // pixels blends those fragments in place, so the pointer words never change
+  // and the expected colors follow from the blend arithmetic alone.
+
+  int directed_next;
+  logic [31:0] directed_colors [256][4];
+
+  function automatic int unsigned mul255(input int unsigned x, input int unsigned f);
+    int unsigned t;
+    t = x * f + 128;
+    return (t + (t >> 8)) >> 8;
+  endfunction
+
+  function automatic int unsigned blend_factor(input logic [3:0] code, input int channel, input logic [31:0] source,
+                                               input logic [31:0] target, input logic [31:0] constant);
+    int unsigned s;
+    int unsigned d;
+    int unsigned k;
+    int unsigned sa;
+    int unsigned da;
+    int unsigned ka;
+    s = source[8 * channel +: 8];
+    d = target[8 * channel +: 8];
+    k = constant[8 * channel +: 8];
+    sa = source[31:24];
+    da = target[31:24];
+    ka = constant[31:24];
+    case (code)
+      4'd0: return 0;
+      4'd1: return 255;
+      4'd2: return s;
+      4'd3: return 255 - s;
+      4'd4: return sa;
+      4'd5: return 255 - sa;
+      4'd6: return d;
+      4'd7: return 255 - d;
+      4'd8: return da;
+      4'd9: return 255 - da;
+      4'd10: return k;
+      4'd11: return 255 - k;
+      4'd12: return ka;
+      4'd13: return 255 - ka;
+      4'd14: return channel == 3 ? 255 : (sa < 255 - da ? sa : 255 - da);
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] blend_color(input logic [31:0] source, input logic [31:0] target,
+                                              input logic [31:0] control, input logic [31:0] constant);
+    logic [31:0] result;
+    int unsigned s;
+    int unsigned d;
+    int unsigned source_term;
+    int unsigned target_term;
+    int unsigned value;
+    logic [1:0] operation;
+    for (int channel = 0; channel < 4; channel++) begin
+      s = source[8 * channel +: 8];
+      d = target[8 * channel +: 8];
+      source_term = mul255(s, blend_factor(channel == 3 ? control[11:8] : control[3:0], channel, source, target,
+                                           constant));
+      target_term = mul255(d, blend_factor(channel == 3 ? control[15:12] : control[7:4], channel, source, target,
+                                           constant));
+      operation = channel == 3 ? control[19:18] : control[17:16];
+      case (operation)
+        2'd0: value = source_term + target_term > 255 ? 255 : source_term + target_term;
+        2'd1: value = source_term > target_term ? source_term - target_term : 0;
+        2'd2: value = s < d ? s : d;
+        default: value = s > d ? s : d;
+      endcase
+      result[8 * channel +: 8] = value[7:0];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] directed_base(input int address, input int pixel);
+    return (32'h0B16_2C37 * (address + 1) + 32'h1D0E_0F07 * pixel) & 32'h3F3F_3F3F;
+  endfunction
+
+  // Write the directed tile into its slot and reset the expected colors
+  function automatic void directed_reset();
+    int address;
+    for (int group = 0; group < 128; group++) begin
+      tiles[DIRECTED_TILE * BEATS + 9 * group] = {SINGLE_POINTERS, SINGLE_POINTERS};
+      for (int half = 0; half < 2; half++) begin
+        address = 2 * group + half;
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          directed_colors[address][pixel] = directed_base(address, pixel);
+          tiles[DIRECTED_TILE * BEATS + 9 * group + 1 + 4 * half + pixel] = {96'd0, directed_base(address, pixel)};
+        end
+      end
+    end
+  endfunction
+
+  // Make a light quad that covers all 16 samples of one address
+  function automatic int directed_quad(input int address, input int state);
+    int index;
+    logic [155:0] quad;
+    index = directed_next;
+    directed_next++;
+    if (directed_next > QUAD_SLOTS) begin
+      $display("ERROR: directed quads overrun the quad slots");
+      $display("BENCH FAIL (bench)");
+      $finish;
+    end
+    quad = '0;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      quad[32 * pixel +: 32] = (32'h0305_0709 * (index + 1) + 32'h0B0D_1113 * pixel) & 32'h1F1F_1F1F;
+    end
+    quad[143:128] = 16'hFFFF;
+    quad[151:144] = 8'(address);
+    quad[155:152] = 4'(state);
+    quads[index] = {8'd0, quad};
+    accept_edge[index] = NEVER;
+    return index;
+  endfunction
+
+  function automatic void directed_apply(input int index, input logic [31:0] control, input logic [31:0] constant);
+    int address;
+    address = quads[index][151:144];
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      directed_colors[address][pixel] = blend_color(quads[index][32 * pixel +: 32], directed_colors[address][pixel],
+                                                    control, constant);
+    end
+  endfunction
+
+  function automatic void directed_compare(input string label);
+    int mismatches;
+    logic [575:0] seen;
+    logic [575:0] expected;
+    mismatches = 0;
+    for (int address = 0; address < 256; address++) begin
+      seen = record_of(address, 1, 0);
+      expected[575:512] = SINGLE_POINTERS;
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        expected[128 * pixel +: 128] = {96'd0, directed_colors[address][pixel]};
+      end
+      if (seen !== expected) begin
+        mismatches++;
+        if (mismatches <= 3) begin
+          $display("  quad address 0x%02h seen     %s", address, show_record(seen));
+          $display("  quad address 0x%02h expected %s", address, show_record(expected));
+        end
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("%s: flushed tile differs from the expected colors at %0d quad addresses", label, mismatches));
+    end else begin
+      $display("[%0d] %s: flushed tile matches", cycle, label);
+    end
+  endfunction
+
+  task automatic directed_load();
+    directed_reset();
+    command_load();
+    run_load(DIRECTED_TILE, 0);
+  endtask
+
+  task automatic directed_flush(input string label);
+    wait_not_busy();
+    expect_status(2, 0);
+    command_flush(100);
+    wait_flush();
+    directed_compare(label);
+    expect_status(0, 0);
+  endtask
+
+  task automatic wait_quads(input int limit);
+    longint start;
+    start = cycle;
+    while (quad_next < quad_end) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("quad %0d was not taken", quad_next));
+        quad_stop_request = 1;
+        tick(2);
+        return;
+      end
+    end
+  endtask
+
+  // Assert aresetn on the next aclk edge and hold it for a number of aclk cycles
+  task automatic axi_reset_pulse(input int hold);
+    @(posedge clk);
+    axi_reset_request = 1;
+    while (axi_reset_request) tick();
+    tick(2 * hold);
+    axi_release_request = 1;
+    while (axi_release_request) tick();
+  endtask
 
   // ---------------------------------------------------------------------
   // Tests
@@ -1571,10 +1805,9 @@ module crop_tb;
       write_post(REG_BLEND_CONST + 12'(8 * words[offset + 1]), words[offset + 3], 4'hF, 0, id_constant);
       write_wait(id_control, resp);
       write_wait(id_constant, resp);
-      commit_response_edge[8 * group + version] = wr_response_edge[id_constant % AXI_SLOTS];
       commit_take_edge[8 * group + version] = wr_take_edge[id_constant % AXI_SLOTS];
-      $display("[%0d] state %0d version %0d committed, response edge %0d", cycle, words[offset + 1], version,
-               commit_response_edge[8 * group + version]);
+      $display("[%0d] state %0d version %0d committed on edge %0d, response edge %0d", cycle, words[offset + 1],
+               version, commit_take_edge[8 * group + version], wr_response_edge[id_constant % AXI_SLOTS]);
     end
   endtask
 
@@ -1639,6 +1872,8 @@ module crop_tb;
       fail($sformatf("read meeting a write gave 0x%08h", data));
     end
     expect_register(REG_BLEND_CONST + 12'h018, 32'h600D_CAFE);
+
+    state_rewrite_copy();
 
     // Rewrites with quads queued and in flight
     first = session_word(0, 2);
@@ -1878,6 +2113,8 @@ module crop_tb;
     logic [1:0] resp;
     int first;
 
+    core_reset_commands();
+
     // States and ERROR survive the core reset
     program_batch(0, 0);
     write_register(REG_CMD, CMD_FLUSH);
@@ -1976,6 +2213,10 @@ module crop_tb;
     int id_write;
     logic [1:0] resp;
 
+    axi_reset_in_blend(1);
+    axi_reset_in_blend(2);
+    axi_reset_state_copy();
+
     // Non-reset states, a staging word and an error bit to be cleared
     session_load(0, 0);
     first = session_word(0, 2);
@@ -1989,8 +2230,10 @@ module crop_tb;
     start_quads(first, count, 0);
     while (quad_next < first + trigger) tick();
     axi_reset(6);
-    commit_response_edge[1] = axi_reset_edge;
-    commit_take_edge[1] = axi_reset_edge;
+
+    // The states return to reset on the first aclk edge after the reset edge, so a quad
+    // taken on the clk edge before that one still copies the programmed state.
+    commit_take_edge[1] = axi_reset_edge + 1;
 
     // Access in the first aclk cycle after the release
     read_post(REG_BLEND_CTRL + 12'h018, id_read);
@@ -2038,6 +2281,301 @@ module crop_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Directed tests: command toggles across resets, and the blend state
+  // copied when a quad is taken
+
+  // aresetn in BLEND clears the command toggles of the AXI side. With an odd
+  // FLUSH count since the last aresetn the FLUSH toggle falls, and the core must
+  // not take that as a FLUSH. The FLUSH that ends each call counts towards the next.
+  task automatic axi_reset_in_blend(input int flushes);
+    int first;
+    int count;
+    int reopened;
+    longint release_edge;
+
+    $display("[%0d] aresetn in BLEND after %0d FLUSH commands", cycle, flushes);
+    if (flush_commands >= flushes) fail($sformatf("%0d FLUSH commands were already written", flush_commands));
+    while (flush_commands < flushes) begin
+      directed_load();
+      directed_flush($sformatf("tile before aresetn, FLUSH %0d", flush_commands));
+    end
+    directed_load();
+    $display("[%0d] %0d LOAD and %0d FLUSH commands since aresetn, FLUSH toggle %0d", cycle, load_commands,
+             flush_commands, flush_commands % 2);
+
+    // Reset state quads to distinct addresses, so the outcome does not depend on the copy rule
+    program_state(0, RESET_CONTROL, 32'h0);
+    first = directed_next;
+    count = 40;
+    for (int i = 0; i < count; i++) begin
+      void'(directed_quad((7 * i + 3) % 256, 0));
+    end
+    start_quads(first, count, 0);
+    while (quad_next < first + 8) tick();
+    watch_flush_valid = 0;
+    watch_on = 1;
+    axi_reset_pulse(3);
+    release_edge = axi_release_edge;
+    expect_status(2);
+    wait_quads(8 * count);
+
+    // Port reopened after the release
+    reopened = -1;
+    for (int i = first; i < first + count; i++) begin
+      if (reopened < 0 && accept_edge[i] > release_edge) reopened = i;
+    end
+    if (reopened < 0) begin
+      fail("no quad was taken after the aresetn release");
+    end else if (accept_edge[reopened] > release_edge + 16) begin
+      fail($sformatf("quad port reopened %0d cycles after the aresetn release", accept_edge[reopened] - release_edge));
+    end else begin
+      $display("[%0d] quad %0d taken %0d cycles after the aresetn release edge, %0d quads before the reset",
+               cycle, reopened, accept_edge[reopened] - release_edge, reopened - first);
+    end
+
+    // No FLUSH taken from the cleared toggle
+    wait_not_busy();
+    tick(32);
+    watch_on = 0;
+    if (watch_flush_valid == 0) $display("[%0d] flush_valid stayed low with no FLUSH command", cycle);
+    expect_status(2, 0);
+
+    for (int i = first; i < first + count; i++) begin
+      directed_apply(i, RESET_CONTROL, 32'h0);
+    end
+    directed_flush($sformatf("aresetn in BLEND after %0d FLUSH commands", flushes));
+  endtask
+
+  // Five quads to one address under state 3: one issues, four wait on the
+  // address, and aresetn comes about two cycles after the first issues. Every
+  // quad keeps the state it copied when it was taken.
+  task automatic axi_reset_state_copy();
+    int address;
+    int first;
+    int after;
+    longint reset_edge;
+    longint planned;
+
+    $display("[%0d] aresetn with five quads to one address under state 3", cycle);
+    address = 8'h5A;
+    program_state(3, OLD_CONTROL, OLD_CONSTANT);
+    directed_load();
+    first = directed_next;
+    for (int i = 0; i < 5; i++) begin
+      void'(directed_quad(address, 3));
+    end
+    start_quads(first, 5, 0);
+    while (quad_next < first + 3) tick();
+    axi_reset_pulse(3);
+    wait_quads(64);
+    reset_edge = axi_reset_edge;
+    $display("[%0d] quads taken on edges %0d %0d %0d %0d %0d, aresetn reset edge %0d, release edge %0d", cycle,
+             accept_edge[first], accept_edge[first + 1], accept_edge[first + 2], accept_edge[first + 3],
+             accept_edge[first + 4], reset_edge, axi_release_edge);
+    if (accept_edge[first + 4] > reset_edge + 1) fail("the fifth quad was taken after the port closed for aresetn");
+    for (int i = first; i < first + 5; i++) begin
+      directed_apply(i, OLD_CONTROL, OLD_CONSTANT);
+    end
+    check_state(3, RESET_CONTROL, 32'h0);
+
+    // Quads taken after the release copy the reset state. They go to other addresses
+    // because the reset state replaces the color and would hide the five.
+    after = directed_next;
+    void'(directed_quad(address + 1, 3));
+    void'(directed_quad(address + 5, 3));
+    send_quads(after, 2, 0);
+    directed_apply(after, RESET_CONTROL, 32'h0);
+    directed_apply(after + 1, RESET_CONTROL, 32'h0);
+    wait_not_busy();
+
+    // Quads taken on the reset edge and on the clk edge after it still copy the old state
+    program_state(3, OLD_CONTROL, OLD_CONSTANT);
+    first = directed_next;
+    void'(directed_quad(address + 2, 3));
+    void'(directed_quad(address + 3, 3));
+    tick();
+    if (cycle % 2 != 0) tick();
+    planned = cycle + 1;
+    timed_quad[0] = first;
+    timed_edge[0] = planned;
+    timed_quad[1] = first + 1;
+    timed_edge[1] = planned + 1;
+    axi_reset_request = 1;
+    while (axi_reset_request) tick();
+    tick(6);
+    axi_release_request = 1;
+    while (axi_release_request) tick();
+    if (axi_reset_edge != planned) fail($sformatf("aresetn reset edge %0d, planned %0d", axi_reset_edge, planned));
+    for (int i = 0; i < 2; i++) begin
+      if (accept_edge[first + i] != planned + i) begin
+        fail($sformatf("quad offered for edge %0d was taken on edge %0d", planned + i, accept_edge[first + i]));
+      end
+      directed_apply(first + i, OLD_CONTROL, OLD_CONSTANT);
+    end
+    $display("[%0d] quads taken on the aresetn reset edge %0d and on edge %0d", cycle, accept_edge[first],
+             accept_edge[first + 1]);
+    after = directed_next;
+    void'(directed_quad(address + 4, 3));
+    send_quads(after, 1, 0);
+    directed_apply(after, RESET_CONTROL, 32'h0);
+
+    directed_flush("aresetn with quads waiting under state 3");
+  endtask
+
+  // Commit state 3 with its BLEND_CONST write at a planned aclk edge, and offer
+  // one quad for the edge offset cycles from the handshake
+  task automatic commit_at_offset(input int offset, input logic [31:0] control, input logic [31:0] constant,
+                                  input int quad, output longint take_edge);
+    int id;
+    logic [1:0] resp;
+    longint present;
+    write_register(REG_BLEND_CTRL + 12'h018, control);
+    tick(2);
+    if (cycle % 2 != 0) tick();
+
+    // Valids go up for aclk edge present, which raises the readies, so the
+    // handshake falls on present + 2.
+    present = cycle + 5;
+    wr_hold_until = present - 1;
+    write_post(REG_BLEND_CONST + 12'h018, constant, 4'hF, 0, id);
+    timed_quad[0] = quad;
+    timed_edge[0] = present + 2 + offset;
+    write_wait(id, resp);
+    wr_hold_until = 0;
+    if (resp !== OKAY) fail($sformatf("BLEND_CONST[3] write answered %b", resp));
+    tick(4);
+    take_edge = wr_take_edge[id % AXI_SLOTS];
+    if (take_edge != present + 2) fail($sformatf("commit handshake on edge %0d, planned %0d", take_edge, present + 2));
+    if (accept_edge[quad] != take_edge + offset) begin
+      fail($sformatf("quad offered for edge %0d was taken on edge %0d", take_edge + offset, accept_edge[quad]));
+    end
+  endtask
+
+  // State 3 rewritten while four quads to one address wait for it, then the
+  // acceptance edge swept across the commit
+  task automatic state_rewrite_copy();
+    int address;
+    int first;
+    int after;
+    int id_constant;
+    int quad;
+    int current;
+    logic [1:0] resp;
+    longint take_edge;
+    logic [31:0] controls [2];
+    logic [31:0] constants [2];
+    bit uses_new;
+
+    $display("[%0d] state 3 rewritten with five quads to one address waiting", cycle);
+    address = 8'hA5;
+    program_state(3, OLD_CONTROL, OLD_CONSTANT);
+    directed_load();
+    first = directed_next;
+    for (int i = 0; i < 5; i++) begin
+      void'(directed_quad(address, 3));
+    end
+
+    // Stage the new control word first, so that the commit falls before the second quad issues
+    write_register(REG_BLEND_CTRL + 12'h018, NEW_CONTROL);
+    start_quads(first, 5, 0);
+    wait_quads(64);
+    write_post(REG_BLEND_CONST + 12'h018, NEW_CONSTANT, 4'hF, 0, id_constant);
+    write_wait(id_constant, resp);
+    if (resp !== OKAY) fail($sformatf("BLEND_CONST[3] write answered %b", resp));
+    take_edge = wr_take_edge[id_constant % AXI_SLOTS];
+    $display("[%0d] quads taken on edges %0d %0d %0d %0d %0d, state 3 committed on edge %0d, response edge %0d",
+             cycle, accept_edge[first], accept_edge[first + 1], accept_edge[first + 2], accept_edge[first + 3],
+             accept_edge[first + 4], take_edge, wr_response_edge[id_constant % AXI_SLOTS]);
+    if (accept_edge[first + 4] > take_edge) fail("the fifth quad was taken after the commit");
+    for (int i = first; i < first + 5; i++) begin
+      directed_apply(i, OLD_CONTROL, OLD_CONSTANT);
+    end
+
+    // Quads taken after the response use the new state
+    after = directed_next;
+    void'(directed_quad(address, 3));
+    void'(directed_quad(address + 1, 3));
+    send_quads(after, 2, 0);
+    directed_apply(after, NEW_CONTROL, NEW_CONSTANT);
+    directed_apply(after + 1, NEW_CONTROL, NEW_CONSTANT);
+    check_state(3, NEW_CONTROL, NEW_CONSTANT);
+    wait_not_busy();
+
+    // Sweep one quad across the commit edge, switching between the two states
+    controls[0] = OLD_CONTROL;
+    constants[0] = OLD_CONSTANT;
+    controls[1] = NEW_CONTROL;
+    constants[1] = NEW_CONSTANT;
+    current = 1;
+    for (int offset = -3; offset <= 3; offset++) begin
+      quad = directed_quad(8'hB3 + offset, 3);
+      commit_at_offset(offset, controls[1 - current], constants[1 - current], quad, take_edge);
+      uses_new = accept_edge[quad] > take_edge;
+      directed_apply(quad, controls[uses_new ? 1 - current : current], constants[uses_new ? 1 - current : current]);
+      $display("[%0d] quad taken on edge %0d, commit handshake on edge %0d: expects the %s state", cycle,
+               accept_edge[quad], take_edge, uses_new ? "new" : "old");
+      current = 1 - current;
+    end
+
+    directed_flush("state 3 rewritten with quads waiting");
+  endtask
+
+  // rst_n after a LOAD command, with the load finished or in progress. With an
+  // odd LOAD count the core must not take the standing toggle as a new LOAD.
+  task automatic core_reset_after_load(input int loads, input bit finish);
+    if (finish) $display("[%0d] rst_n after %0d LOAD commands, load finished", cycle, loads);
+    else $display("[%0d] rst_n after %0d LOAD commands, load in progress", cycle, loads);
+    directed_reset();
+    command_load();
+    if (finish) begin
+      run_load(DIRECTED_TILE, 0);
+    end else begin
+      start_load(DIRECTED_TILE, 0);
+      while (load_beat < 300) tick();
+    end
+    if (load_commands != loads) begin
+      fail($sformatf("%0d LOAD commands since aresetn, expected %0d", load_commands, loads));
+    end
+    @(posedge clk);
+    core_reset_request = 1;
+    while (core_reset_request) tick();
+    tick(3);
+    load_stop_request = 1;
+    tick(6);
+    core_release_request = 1;
+    while (core_release_request) tick();
+
+    // No LOAD taken from the standing toggle
+    watch_load_ready = 0;
+    watch_on = 1;
+    tick(50);
+    watch_on = 0;
+    if (watch_load_ready == 0) $display("[%0d] load_ready stayed low for 50 cycles after the rst_n release", cycle);
+    expect_status(0, 0);
+  endtask
+
+  task automatic core_reset_commands();
+    int first;
+    core_reset_after_load(1, 1);
+    core_reset_after_load(2, 0);
+    core_reset_after_load(3, 0);
+    core_reset_after_load(4, 1);
+
+    // A real LOAD still works
+    directed_load();
+    program_state(0, RESET_CONTROL, 32'h0);
+    first = directed_next;
+    for (int i = 0; i < 16; i++) begin
+      void'(directed_quad(16 * i + 5, 0));
+    end
+    send_quads(first, 16, 0);
+    for (int i = first; i < first + 16; i++) begin
+      directed_apply(i, RESET_CONTROL, 32'h0);
+    end
+    directed_flush("LOAD after the rst_n cases");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Start
 
   task automatic read_cases();
@@ -2057,6 +2595,14 @@ module crop_tb;
     session_count = words[3];
     session_table = words[4];
     param_base = words[5];
+    for (int session = 0; session < session_count; session++) begin
+      if (session_word(session, 0) >= DIRECTED_TILE || session_word(session, 1) >= DIRECTED_TILE
+          || session_word(session, 2) + session_quads(session) > DIRECTED_FIRST) begin
+        $display("ERROR: %s session %0d reaches the slots of the directed tile or quads", prefix, session);
+        $display("BENCH FAIL (cases too large)");
+        $finish;
+      end
+    end
     $display("cases %s: %0d sessions, %0d windows, LANES %0d", prefix, session_count, window_count, LANES);
   endtask
 
@@ -2146,9 +2692,18 @@ module crop_tb;
     rready_percent = 100;
     rd_hold_until = 0;
     for (int i = 0; i < COMMIT_SLOTS; i++) begin
-      commit_response_edge[i] = NEVER;
       commit_take_edge[i] = NEVER;
     end
+    load_commands = 0;
+    flush_commands = 0;
+    watch_on = 0;
+    watch_flush_valid = 0;
+    watch_load_ready = 0;
+    for (int i = 0; i < 4; i++) begin
+      timed_quad[i] = 0;
+      timed_edge[i] = NEVER;
+    end
+    directed_next = DIRECTED_FIRST;
     status_poll_on = 0;
     status_polls = 0;
     probe_armed = 0;
