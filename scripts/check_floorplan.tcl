@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set utilization [expr {100.0 * $area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]
-set target $::env(CROP_UTILIZATION)
+# The frozen outline was sized for 52% starting utilization.
+set target 52.0
 if {abs($utilization - $target) > 1.5} {
   fail [format "utilization %.1f%% at the floorplan, %s%% set" $utilization $target]
 } else {
