@@ -202,6 +202,7 @@ ci: model-check xprop bench mutants ci-flow early
 
 # Project checks beside the sign-off command
 include scripts/own_checks.mk
+include scripts/views.mk
 
 # Every stage to GDS, the sign-off command on it, and the project's own checks
 .PHONY: signoff

@@ -84,3 +84,28 @@ Feed the block from bump pads directly over its M9 straps, each rail on a grid o
 most 40 um, with pads of about 16 um. Each of the nine fragment-store macros is taken at
 3 mW. The static drop inside the block must stay within 3% of the supply on each rail,
 and the chip's own drop adds to it.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database into
+``build/crop/views`` and checks them (``scripts/check_views.py``).
+
+==================  ==============================================================
+View                Content
+==================  ==============================================================
+``crop.gds``        the layout, streamed with the platform's layer map and fill
+``crop.lef``        the abstract, with every pin and the occupied layers
+``crop_slow.lib``   timing model at SS, written in a session with only SS loaded
+``crop_fast.lib``   timing model at FF, written in a session with only FF loaded
+``crop.v``          the final netlist
+``crop.spef``       the extracted parasitics
+``crop.sdc``        the functional constraints
+==================  ==============================================================
+
+The timing models are written without the ports' driving cell, because the model would
+otherwise count it into every arc, and with no source latency. They hold the functional
+mode only, so scan shift is timed at the chip from the netlist. The fragment-store
+macros come from the kit as abstracts without layout, so the GDS leaves them as empty
+cells for the chip's own macro views.
+
