@@ -92,7 +92,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # Read the extraction back through a SPEF, since extract_parasitics alone
+  # leaves the timer on ideal wires.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef /tmp/clock_report_[pid]_$corner.spef
+  write_spef $spef
+  if {![file exists $spef] || [file size $spef] < 100000} {
+    puts "clock_report: FAIL, the $corner extraction wrote no parasitics"
+    exit 1
+  }
+  read_spef $spef
+  file delete $spef
   puts "clock_report: $corner parasitics extracted from the routing"
 } else {
   estimate_parasitics -placement
