@@ -131,7 +131,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(BUILD)/final.sha256
 
 $(BUILD)/crop_route.png: $(RESULTS)/6_final.gds flow/save_image.tcl
 	$(ORFS_FINAL) RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=save_image_route \
-	  CROP_IMAGE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CROP_IMAGE=$(CURDIR)/$@ CROP_IMAGE_ROUTED=1 run
+	  CROP_IMAGE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CROP_IMAGE=$(CURDIR)/$@ CROP_IMAGE_ROUTED=1 \
+	  CROP_IMAGE_RESOLUTION=0.2 run
 
 # Bump feed points for sign-off, from the final grid
 bumps: $(RESULTS)/6_final.gds

@@ -27,6 +27,6 @@ if {![gui::enabled]} {
     gui::set_display_controls "Misc/Instances/Names" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible false
   }
-  save_image -resolution 0.1 $::env(CROP_IMAGE)
+  save_image -resolution [expr {[info exists ::env(CROP_IMAGE_RESOLUTION)] ? $::env(CROP_IMAGE_RESOLUTION) : 0.1}] $::env(CROP_IMAGE)
   puts "save_image: wrote $::env(CROP_IMAGE)"
 }

@@ -162,3 +162,38 @@ At FF the worst is +24.4 ps, and every ``aclk`` port register lies within 6.2 ps
     clock_report: slow port clk       1116    317.4    350.5    384.4    341.6    +42.8
     clock_report: slow port aclk       575    344.4    350.7    354.9    350.6     -6.2
     clock_report: fast port clk       1116    193.6    218.4    237.9    213.4    +24.4
+
+Detailed routing of ``grt-3``
+-----------------------------
+
+``route-3`` routed ``grt-3`` on eight threads in 2 h 19 min (peak 22.4 GB) and ended
+with no violation in its eighth pass. The eased M2 started it with a fifth fewer
+violations than ``route-2`` (18,318 against 22,748; eolKeepOut on M2 6,477 against
+8,091, shorts on M2 1,129 against 2,071), and it then converged::
+
+    pass          0      1      2    3   4   5   6   7
+    violations 18,318  3,257  2,266  99   5   3   3   0
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+The first two passes took 36 and 45 minutes, the rest about 10 minutes together.
+
+Final stage
+-----------
+
+``final-1`` extracted the routed database and timed it at both corners in the flow's
+own report::
+
+    corner_report: 6_final slow, setup wns 14.0 ps tns 0.0 ps, hold wns 8.5 ps
+    corner_report: 6_final fast, setup wns 213.6 ps tns 0.0 ps, hold wns -17.2 ps
+    corner_report: 6_final 52409 cells, 7330.4 um2, SLVT 404 (0.8%), RVT 2986
+
+Setup gained 8.8 ps over the global-route estimate, but 95 endpoints at FF miss hold,
+the worst by 17.2 ps, most of them into the macros' inputs, whose Liberty asks for
+about 50 ps of hold. A timing ECO on the routed database was tried as a stage before the
+final report: it found the misses, inserted 17 hold buffers and rerouted the 171 nets
+they touched, but its detailed route then reported 699,149 violations at 40%, so it was
+stopped and is not in the flow yet. The final database is therefore the routed one
+without repair. The flow's own drop analysis, which feeds every M9 strap, reads 1.02%
+on VDD and 0.97% on VSS. The sign-off run uses the bump pads instead.

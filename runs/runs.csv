@@ -13,3 +13,6 @@ route-2,detailed route (stopped in pass 2),,,,,22748,,from grt-2; violations aft
 place-6,detailed placement,-24.1,-445.7,,,,6830,state copied at acceptance; 25 ps port skew on crossings
 cts-8,clock tree and repair,3.5,0.0,3.7,,,7302,2597 hold buffers
 grt-3,global route and repair,5.2,0.0,2.4,0,,7330,M2 0.5 and M3 0.35 adjustment in a global-route hook
+route-3,detailed route,,,,,0,,from grt-3; 0 violations in pass 7 and no antenna violation; 2 h 19 min on 8 threads
+final-1,extraction at SS and FF,14.0,0.0,-17.2,,0,7330,flow's own report; hold misses at FF into the macros
+signoff-1,sign-off run of final-1,14.0,0.0,-17.2,,0,7331,FAIL on slack (hold FF) electrical (21 slews) clocks (8 clock-pin slews at TT) and record; 25 checks pass

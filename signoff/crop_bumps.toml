@@ -1,6 +1,6 @@
 # Angelfish-CROP bump feed points
 
-# Written by scripts/bump_sources.tcl from the M9 straps of 3_place.odb.
+# Written by scripts/bump_sources.tcl from the M9 straps of 6_final.odb.
 # Run it again after any change to the outline or the power grid.
 # Pads of 16 um, each rail on a grid of at most 40 um, points 2 um apart on the straps under each pad.
 
