@@ -54,7 +54,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/timing_report.tcl flow/global_place_pos
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/corner_report.tcl \
   constraints/crop_flow.sdc constraints/crop_func.sdc
 ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/global_route_post.tcl
-FINAL_INPUTS = flow/final.mk flow/eco_swap.tcl flow/final_report_pre.tcl flow/final_report_post.tcl
+FINAL_INPUTS = flow/final.mk flow/final_report_pre.tcl flow/final_report_post.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates, so
 # a fresh checkout over a kept build/ folder restarts only what differs.
@@ -123,15 +123,12 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_ROUTE) DONT_USE_CELLS="$(BACKEND_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final: a threshold-voltage ECO on extracted parasitics, which keeps every
-# wire, then extraction and reports at each corner, GDS and a picture. ASAP7
-# has no metal-fill rules, so the ECO takes the place of the density fill.
+# Final: extraction and reports at each corner, GDS and a picture. ASAP7 has
+# no metal-fill rules, so the density-fill step copies the routed database.
 final: $(RESULTS)/6_final.gds $(BUILD)/crop_route.png
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(BUILD)/final.sha256
-	$(ORFS_FINAL) DONT_USE_CELLS="$(BACKEND_DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS_FINAL) DONT_USE_CELLS="$(BACKEND_DONT_USE)" do-6_final.sdc do-6_report do-gds
+	$(ORFS_FINAL) DONT_USE_CELLS="$(BACKEND_DONT_USE)" do-finish do-gds
 
 $(BUILD)/crop_route.png: $(RESULTS)/6_final.gds flow/save_image.tcl
 	$(ORFS_FINAL) RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=save_image_route \

@@ -191,9 +191,49 @@ own report::
 
 Setup gained 8.8 ps over the global-route estimate, but 95 endpoints at FF miss hold,
 the worst by 17.2 ps, most of them into the macros' inputs, whose Liberty asks for
-about 50 ps of hold. A timing ECO on the routed database was tried as a stage before the
-final report: it found the misses, inserted 17 hold buffers and rerouted the 171 nets
-they touched, but its detailed route then reported 699,149 violations at 40%, so it was
-stopped and is not in the flow yet. The final database is therefore the routed one
-without repair. The flow's own drop analysis, which feeds every M9 strap, reads 1.02%
-on VDD and 0.97% on VSS. The sign-off run uses the bump pads instead.
+about 50 ps of hold. The flow's own drop analysis, which feeds every M9 strap, reads
+1.02% on VDD and 0.97% on VSS. The sign-off run uses the bump pads instead.
+
+ECO on the routed database
+--------------------------
+
+A rerouting ECO came first: hold buffers, then a detailed route of the nets they touch.
+It inserted 17 buffers, but its detailed route revisits every region of the block,
+about 45 minutes for the first pass even on an unchanged database, and the first try,
+which let the placer move neighbours of the new cells, reported 699,149 violations at
+40% and was stopped. It is not in the flow.
+
+A threshold-voltage ECO was tried next (``flow/eco_swap.tcl`` at commit ``c2e6c1c``).
+An ASAP7 cell has the same layout in LVT, RVT and SLVT apart from its implant, so a
+swap should keep every wire. On each path that misses hold at FF by less than a 4 ps
+margin, the LVT cell with the most setup slack (at least 40 ps) became RVT, round by
+round. Drivers of nets within 20 ps of the 320 ps slew limit, and of clock branches
+whose slew at SS reached 60 ps, became SLVT. ``final-2``::
+
+    eco_swap: hold round 1, 121 paths under 4 ps, 121 cells made RVT
+    eco_swap: hold round 2, 45 paths under 4 ps, 45 cells made RVT
+    eco_swap: hold round 3, 17 paths under 4 ps, 17 cells made RVT
+    eco_swap: hold round 4, 5 paths under 4 ps, 5 cells made RVT
+    eco_swap: 6 drivers of slow nets made SLVT
+    eco_swap: 3 clock drivers made SLVT
+    corner_report: 6_final slow, setup wns 13.9 ps tns 0.0 ps, hold wns 18.1 ps
+    corner_report: 6_final fast, setup wns 211.0 ps tns 0.0 ps, hold wns 4.0 ps
+
+Sign-off on ``final-2`` (``signoff-2``) confirmed the timing: setup +13.9 ps and hold
++3.8 ps, so ``slack`` passed in both modes at every corner. But the database it wrote
+broke checks that had passed on ``final-1``::
+
+    fail rules/Min_Area/M2: 15514 in .../routing/violations.txt: _00074_ at 40.689 27.621 um, ...
+    fail rules/Min_Area/M3: 1014 ...
+    fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 6.363 um, ...
+
+``routing``, ``drc`` and ``lvs`` failed, and the cause was not found in the time left.
+The script changed nothing but masters, so the next step is to compare the wires of
+``5_route.odb`` and the ECO's output net by net. The script also missed 13 slews on the ``scan_en`` tree, because it timed with
+``scan_en`` held low, and the clock-pin slew fell only from 74.1 to 72.8 ps. The final
+stage was therefore returned to the routed database without an ECO, and ``signoff-1``
+stands as the result of the flow.
+
+The first two tries of this script crashed OpenSTA (a swap, and then a slack query,
+invalidated the paths still being read), and the third found only part of the cells,
+since odb's name lookup missed names with brackets.

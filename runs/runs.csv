@@ -16,3 +16,5 @@ grt-3,global route and repair,5.2,0.0,2.4,0,,7330,M2 0.5 and M3 0.35 adjustment 
 route-3,detailed route,,,,,0,,from grt-3; 0 violations in pass 7 and no antenna violation; 2 h 19 min on 8 threads
 final-1,extraction at SS and FF,14.0,0.0,-17.2,,0,7330,flow's own report; hold misses at FF into the macros
 signoff-1,sign-off run of final-1,14.0,0.0,-17.2,,0,7331,FAIL on slack (hold FF) electrical (21 slews) clocks (8 clock-pin slews at TT) and record; 25 checks pass
+final-2,threshold-voltage ECO trial (c2e6c1c),13.9,0.0,4.0,,,7330,188 cells to RVT and 9 drivers to SLVT; not kept
+signoff-2,sign-off run of final-2,13.9,0.0,3.8,,,7331,slack passes; routing (15514 M2 min-area) drc and lvs fail; trial dropped

@@ -91,3 +91,25 @@ Port registers, 30 ps       FAIL, 17 of 1,116 ``clk`` port registers over 30 ps 
 Four-state reset check      PASS (``make xprop``, in CI)
 Floorplan and scan targets  PASS (``make check-floorplan``, in CI)
 ==========================  ==================================================================
+
+The threshold-voltage ECO trial
+-------------------------------
+
+``signoff-2`` ran on ``final-2``, the routed database after the threshold-voltage ECO
+trial (runs/route.rst). Hold passed at every corner (+3.8 ps at FF) and setup stayed at
++13.9 ps, but ``routing`` (15,514 M2 minimum-area violations among others), ``drc`` and
+``lvs`` (6 M2 shapes of the database missing from the GDS) failed, where ``signoff-1``
+had passed them. ``electrical`` still found 13 slews over the limit, now on the
+``scan_en`` tree (worst 0.323 ns), and ``clocks`` 8 clock pins over 60 ps at TT (worst
+72.8 ps)::
+
+    FAIL  routing      fail rules/Min_Area/M2: 15514 in .../routing/violations.txt
+    FAIL  drc
+    FAIL  lvs          fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS
+    PASS  slack
+    OPEN  electrical   fail slew/func/SS: 13 pins over; worst u_input_queue.g_entry[2].entry_state[42]$_DFF_P_/SE 0.3228 ns
+    OPEN  clocks       fail slew/func/TT: 72.759 ps (at most 60), u_datapath.u_merge.merge_pointer[17]$_DFF_P_/CLK
+
+The trial was not kept, so the flow's final stage and the pending list stand as for
+``signoff-1``.
+

@@ -12,8 +12,11 @@ The design is **not signed off**. It is routed to GDS with no DRC, LVS, antenna 
 routing violation, and the first whole sign-off run (`signoff-1`, both modes, every
 corner) passes 25 checks and fails four: hold at FF by 17.2 ps on 58 endpoints, 21
 signal slews and 8 clock-pin slews after extraction, and the run record, which waits
-for the repair. Each stands in `signoff/pending`. The repair is a timing ECO on the
-routed database, which does not route cleanly yet. Figures below name the run that
+for the repair. Each stands in `signoff/pending`. The repair is an ECO on the routed
+database. A rerouting ECO takes about 45 minutes a pass at this size, and a
+threshold-voltage ECO that keeps the wires met hold (+3.8 ps, `signoff-2`) but left a
+database that failed routing, DRC and LVS, so neither is in the flow yet
+(`runs/route.rst`). Figures below name the run that
 gave them (`runs/runs.csv`, records in `runs/`). The RTL was frozen with its outline
 (Angelfish-CROP plan, Floorplan), and changed once since, for a review finding.
 
@@ -39,6 +42,7 @@ gave them (`runs/runs.csv`, records in `runs/`). The RTL was frozen with its out
 | Scan | 8 chains, no chain across clocks | 7 x 913 on `clk`, 895 on `aclk`; shift simulation 23,474 bits, 0 misses | `make scan-sim` on `route-3` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff-1` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff-1` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and checked (`check_views.py` PASS) | `make views` on `final-1` |
 | Run record | `runs/signoff.csv` | not written yet (pending) | |
 
 ## Running it
