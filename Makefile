@@ -1,10 +1,12 @@
 # Angelfish-CROP
 
 # Thread counts are pinned, because placement and routing results depend on
-# them. Synthesis to placement run on 4, as in CI, and the clock tree,
-# routing and final stages on 8.
+# them. Synthesis to placement run on 4, as in CI, the clock tree, global
+# routing, ECO and final stages on 8, and detailed routing, which takes most
+# of the run, on 12.
 NUM_CORES = 4
 BACKEND_CORES = 8
+ROUTE_CORES = 12
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -121,7 +123,8 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(BUILD)/route.sha256
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS_ROUTE) DONT_USE_CELLS="$(BACKEND_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(BACKEND_DONT_USE)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final: extraction and reports at each corner, GDS and a picture, from the
 # ECO's database. ASAP7 has no metal-fill rules, so the ECO's database takes

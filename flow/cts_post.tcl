@@ -496,7 +496,86 @@ dict for {name deviations} $gates {
     [llength $deviations] $shift [$net getName] $estimate $distance]
 }
 estimate_parasitics -placement
-report_port_registers "$retapped clock gates re-tapped" $port_pins
+set clk_mean [report_port_registers "$retapped clock gates re-tapped" $port_pins]
+
+# Delay early port registers
+# Port registers that still arrive over 12 ps ahead of the mean, with no
+# later leaf near them, get a clock buffer of their own between their leaf
+# and them. Extraction put such registers on ungated leaves about 10 ps
+# earlier than this estimate (in final-3, 5 registers at -32.7 ps from the
+# mean at SS, which cts-12 had put at -23.8 ps), so the aim is the mean
+# itself. Each leaf's early
+# registers are grouped by location, at most 10 and 30 um across, each group
+# behind one buffer at its centre. Every group starts on a BUFx2, the
+# slowest, and a group that then lands over 8 ps late takes the next
+# stronger buffer, for at most three rounds.
+set early_limit -12.0
+set delay_masters [lmap name {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12_ASAP7_75t_L} {$db findMaster $name}]
+set early_nets {}
+foreach pin $port_pins {
+  set deviation [expr {[late_arrival $pin] - $clk_mean}]
+  if {$deviation >= $early_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend early_nets [[$iterm getNet] getName] [list $iterm $x $y]
+}
+set delay_groups {}
+dict for {name points} $early_nets {
+  set net [$block findNet $name]
+  foreach group [bisect $points] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+    while {[$block findNet clkdelay_$serial] ne "NULL"} {
+      incr serial
+    }
+    set group_net [odb::dbNet_create $block clkdelay_$serial]
+    $group_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [lindex $delay_masters 0] clkdelay_buffer_$serial]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    lappend delay_groups [list $buffer [lmap point $group {lindex $point 0}] 0]
+  }
+}
+global_connect
+for {set round 0} {$round < 3 && [llength $delay_groups]} {incr round} {
+  estimate_parasitics -placement
+  set stronger 0
+  set next {}
+  foreach entry $delay_groups {
+    lassign $entry buffer iterms level
+    set late [tcl::mathfunc::max {*}[lmap iterm $iterms {
+      expr {[late_arrival [sta::find_pin [$iterm getName]]] - $clk_mean}}]]
+    if {$late > 8.0 && $level + 1 < [llength $delay_masters]} {
+      incr level
+      $buffer swapMaster [lindex $delay_masters $level]
+      incr stronger
+    }
+    lappend next [list $buffer $iterms $level]
+  }
+  set delay_groups $next
+  puts "cts_post: round $round, $stronger of [llength $delay_groups] delay buffers made stronger"
+  if {!$stronger} {
+    break
+  }
+}
+estimate_parasitics -placement
+foreach entry $delay_groups {
+  lassign $entry buffer iterms level
+  set deviations [lmap iterm $iterms {expr {[late_arrival [sta::find_pin [$iterm getName]]] - $clk_mean}}]
+  puts [format "cts_post: %s %s, %d port registers from %+.1f to %+.1f ps" [$buffer getName] \
+    [[$buffer getMaster] getName] [llength $iterms] [tcl::mathfunc::min {*}$deviations] \
+    [tcl::mathfunc::max {*}$deviations]]
+}
+report_port_registers "[llength $delay_groups] early groups delayed" $port_pins
 report_stage_timing 4_1_cts_before_repair
 report_corner_slack 4_1_cts_before_repair
 

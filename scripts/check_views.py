@@ -8,7 +8,7 @@ import struct
 import sys
 
 DESIGN = "crop"
-VIEWS = ["crop.gds", "crop.lef", "crop_slow.lib", "crop_fast.lib", "crop.v", "crop.spef", "crop.sdc"]
+VIEWS = ["crop.gds", "crop.lef", "crop_slow.lib", "crop_fast.lib", "crop.v", "crop.spef", "crop.sdc", "crop_shift.sdc"]
 CORNERS = ["slow", "fast"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
@@ -751,6 +751,8 @@ def main():
     # Compare each view with the netlist
     if ports:
         clocks = check_sdc(present["crop.sdc"], ports) if "crop.sdc" in present else {}
+        if "crop_shift.sdc" in present:
+            check_sdc(present["crop_shift.sdc"], ports)
         if "crop.lef" in present:
             check_lef(present["crop.lef"], ports)
         reasons = {}

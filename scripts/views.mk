@@ -1,7 +1,7 @@
 # Hand-off views for chip integration
 
 VIEWS = $(BUILD)/views
-VIEW_FILES = $(addprefix $(VIEWS)/crop,.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+VIEW_FILES = $(addprefix $(VIEWS)/crop,.gds .lef _slow.lib _fast.lib .v .spef .sdc _shift.sdc)
 VIEW_INPUTS = $(RESULTS)/6_final.gds flow/views.tcl constraints/crop_func.sdc
 VIEW_SESSION = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
   CROP_VIEWS_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
@@ -29,8 +29,12 @@ $(VIEWS)/crop.spef: $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.spef $@
 
-# Functional constraints as committed
+# Functional and scan shift constraints as committed
 $(VIEWS)/crop.sdc: constraints/crop_func.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/crop_shift.sdc: constraints/crop_shift.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
