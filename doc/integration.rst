@@ -138,13 +138,19 @@ View                Content
 ``crop_slow.lib``   timing model at SS, written in a session with only SS loaded
 ``crop_fast.lib``   timing model at FF, written in a session with only FF loaded
 ``crop.v``          the final netlist
-``crop.spef``       the extracted parasitics
+``crop.spef``       the extracted parasitics, for SS and FF alike
 ``crop.sdc``        the functional constraints
+``crop_shift.sdc``  the scan shift constraints
 ==================  ==============================================================
+
+The platform's extraction rules (``rcx_patterns.rules``) describe one corner, so one
+SPEF carries the wires' resistance and capacitance for both SS and FF; the corners differ
+in the cells alone. The final stage and the views read that file once for each corner.
 
 The timing models are written without the ports' driving cell, because the model would
 otherwise count it into every arc, and with no source latency. They hold the functional
-mode only, so scan shift is timed at the chip from the netlist. The fragment-store
+mode only, so scan shift is timed at the chip from the netlist, the SPEF and
+``crop_shift.sdc``. The fragment-store
 macros come from the kit as abstracts without layout, so the GDS leaves them as empty
 cells for the chip's own macro views.
 

@@ -242,3 +242,61 @@ The project's own checks on the same database (``make own-checks``): scan shift
 simulation PASS (23,474 bits on 8 chains, no miss), SLVT share PASS (0.8%), four-state
 reset check PASS, and the clock report FAIL on the port registers alone, as above.
 
+
+Port registers, second attempt
+------------------------------
+
+The clock report on ``final-3``, listing the 40 ``clk`` port registers furthest from the
+mean at SS on extraction, showed that every one over 20 ps was early, and that the early
+ones sat on leaves of the ungated tree (``clk_regs``) that no move could reach:
+
+===============================================  ==================  ==============
+Registers (``final-3``, extracted, SS)           Leaf                From the mean
+===============================================  ==================  ==============
+``u_load.number[1..2]``                          ``leaf_10_clk_regs``  -32.7 ps
+``u_load.group[3..5]``                           ``leaf_12_clk_regs``  -32.4 to -32.5 ps
+``u_input_queue.count``, ``write_pointer``,      ``leaf_7_clk_regs``   -26.5 to -26.8 ps
+``quad_ready``
+``u_input_queue.g_entry[3].entry``               its gate's leaves   -16.1 to -19.6 ps
+===============================================  ==================  ==============
+
+``cts-12`` had put ``u_load.number`` and ``u_load.group`` at -23.8 and -23.3 ps (late
+arrival with the 5% derate), logged with "no nearer leaf of clk within 15 um", so
+extraction read them about 10 ps earlier than the estimate. The latest register on the
+late side was +14.0 ps (351.1 ps against the mean of 337.1 ps).
+
+The cause is that the ungated leaves are shallower than the gated branches that make up
+most of the mean, and a register facing a port has no later leaf nearby to move to. The
+fix adds delay where it is needed: after the moves and the re-tapped gates,
+``flow/cts_post.tcl`` gives every ``clk`` port register still over 12 ps early a clock
+buffer of its own between its leaf and it. Each leaf's early registers are grouped by
+location (at most 10 and 30 um across), each group behind one buffer at its centre. The
+aim is the mean itself, because extraction reads these leaves earlier still. Every group
+starts on a ``BUFx2``, and one that lands over 8 ps late takes the next stronger buffer
+(``BUFx4f``, then ``BUFx12``).
+
+On ``place-7`` (``cts-13``) this delayed 17 registers in 5 groups:
+
+===============================  ===========  ==================  ===================
+Group                            Buffer       From                After (estimated)
+===============================  ===========  ==================  ===================
+``u_load.number[1..2]``          ``BUFx2``    ``leaf_10_clk_regs``  -3.7 ps
+``u_load.group[3..5]``           ``BUFx2``    ``leaf_12_clk_regs``  -1.7 ps
+``u_input_queue`` (5)            ``BUFx2``    ``leaf_7_clk_regs``   +6.3 to +6.4 ps
+``u_flush`` (6)                  ``BUFx4f``   ``leaf_16_clk_regs``  +6.7 to +6.9 ps
+``u_merge.write_colors[427]``    ``BUFx4f``   the write gate's     +7.0 ps
+                                              ``leaf_24``
+===============================  ===========  ==================  ===================
+
+=====================================  ==============  ==============
+``clk`` port registers at SS           ``cts-12``      ``cts-13``
+=====================================  ==============  ==============
+Over 20 ps from the mean (estimated)   10              0
+Worst (estimated)                      -27.0 ps        +16.5 ps
+Setup / hold at FF after repair        +5.3 / 4.9 ps   +5.3 / 4.9 ps
+=====================================  ==============  ==============
+
+Global route on it (``grt-7``) came out as ``grt-6``: setup +5.3 ps, hold 16.3 ps at SS
+and 5.0 ps at FF, no overflow. The clock report on ``grt-7`` (estimated wires, without
+derates) put the worst ``clk`` port register at +15.6 ps (``u_load.beat_data``, late),
+and the ``aclk`` tree 6.4 ps after ``clk``.

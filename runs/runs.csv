@@ -31,3 +31,5 @@ route-5,detailed route,,,,,0,,from grt-6; 0 violations in pass 5 and no antenna 
 eco-1,ECO on the routed database,8.2,0.0,3.0,,,,extracted before: hold at FF -3.0 ps and no slew miss; 68 cells made slower by threshold-voltage swaps; every wire kept; the first try at a 5 ps margin was stopped before buffering
 final-3,extraction at SS and FF,8.2,0.0,3.0,,,7433,flow's own report on eco-1's database
 signoff-3,sign-off run of final-3,8.2,0.0,3.0,,0,7434,SIGNOFF PASS (28 passed) in both modes at SS TT and FF; runs/signoff.csv recorded; own clock report fails on 5 port registers (-32.7 ps)
+cts-13,clock tree and repair,5.3,0.0,4.9,,,7390,from place-7; port registers over 12 ps early delayed behind a clock buffer of their own (17 registers in 5 groups); port registers 0 over 20 ps worst +16.5 (estimated); 3586 hold buffers
+grt-7,global route and repair,5.3,0.0,5.0,0,,7431,from cts-13; no overflow; clock report on estimated wires: clk port registers worst +15.6 ps; scan_en tree worst slew 242.4 ps
