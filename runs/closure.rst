@@ -250,15 +250,14 @@ The clock report on ``final-3``, listing the 40 ``clk`` port registers furthest 
 mean at SS on extraction, showed that every one over 20 ps was early, and that the early
 ones sat on leaves of the ungated tree (``clk_regs``) that no move could reach:
 
-===============================================  ==================  ==============
-Registers (``final-3``, extracted, SS)           Leaf                From the mean
-===============================================  ==================  ==============
-``u_load.number[1..2]``                          ``leaf_10_clk_regs``  -32.7 ps
-``u_load.group[3..5]``                           ``leaf_12_clk_regs``  -32.4 to -32.5 ps
-``u_input_queue.count``, ``write_pointer``,      ``leaf_7_clk_regs``   -26.5 to -26.8 ps
-``quad_ready``
-``u_input_queue.g_entry[3].entry``               its gate's leaves   -16.1 to -19.6 ps
-===============================================  ==================  ==============
+==========================================================  ======================  ==================
+Registers (``final-3``, extracted, SS)                      Leaf                    From the mean
+==========================================================  ======================  ==================
+``u_load.number[1..2]``                                     ``leaf_10_clk_regs``    -32.7 ps
+``u_load.group[3..5]``                                      ``leaf_12_clk_regs``    -32.4 to -32.5 ps
+``u_input_queue.count``, ``write_pointer``, ``quad_ready``  ``leaf_7_clk_regs``     -26.5 to -26.8 ps
+``u_input_queue.g_entry[3].entry``                          its gate's leaves       -16.1 to -19.6 ps
+==========================================================  ======================  ==================
 
 ``cts-12`` had put ``u_load.number`` and ``u_load.group`` at -23.8 and -23.3 ps (late
 arrival with the 5% derate), logged with "no nearer leaf of clk within 15 um", so
@@ -277,16 +276,15 @@ starts on a ``BUFx2``, and one that lands over 8 ps late takes the next stronger
 
 On ``place-7`` (``cts-13``) this delayed 17 registers in 5 groups:
 
-===============================  ===========  ==================  ===================
-Group                            Buffer       From                After (estimated)
-===============================  ===========  ==================  ===================
-``u_load.number[1..2]``          ``BUFx2``    ``leaf_10_clk_regs``  -3.7 ps
-``u_load.group[3..5]``           ``BUFx2``    ``leaf_12_clk_regs``  -1.7 ps
-``u_input_queue`` (5)            ``BUFx2``    ``leaf_7_clk_regs``   +6.3 to +6.4 ps
-``u_flush`` (6)                  ``BUFx4f``   ``leaf_16_clk_regs``  +6.7 to +6.9 ps
-``u_merge.write_colors[427]``    ``BUFx4f``   the write gate's     +7.0 ps
-                                              ``leaf_24``
-===============================  ===========  ==================  ===================
+=================================  ===========  ==========================  ===================
+Group                              Buffer       From                        After (estimated)
+=================================  ===========  ==========================  ===================
+``u_load.number[1..2]``            ``BUFx2``    ``leaf_10_clk_regs``        -3.7 ps
+``u_load.group[3..5]``             ``BUFx2``    ``leaf_12_clk_regs``        -1.7 ps
+``u_input_queue`` (5 registers)    ``BUFx2``    ``leaf_7_clk_regs``         +6.3 to +6.4 ps
+``u_flush`` (6 registers)          ``BUFx4f``   ``leaf_16_clk_regs``        +6.7 to +6.9 ps
+``u_merge.write_colors[427]``      ``BUFx4f``   the write gate's leaf 24    +7.0 ps
+=================================  ===========  ==========================  ===================
 
 =====================================  ==============  ==============
 ``clk`` port registers at SS           ``cts-12``      ``cts-13``
