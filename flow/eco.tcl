@@ -27,6 +27,7 @@ set slew_margin [expr {[env_var_exists_and_non_empty CROP_ECO_SLEW_MARGIN] ? $::
 set cap_margin [expr {[env_var_exists_and_non_empty CROP_ECO_CAP_MARGIN] ? $::env(CROP_ECO_CAP_MARGIN) : 5.0}]
 set setup_keep [expr {[env_var_exists_and_non_empty CROP_ECO_SETUP_KEEP] ? $::env(CROP_ECO_SETUP_KEEP) : 40.0}]
 set rebuffer [expr {[env_var_exists_and_non_empty CROP_ECO_REBUFFER] ? $::env(CROP_ECO_REBUFFER) : 1}]
+set setup_margin [expr {[env_var_exists_and_non_empty CROP_ECO_SETUP_MARGIN] ? $::env(CROP_ECO_SETUP_MARGIN) : 3.0}]
 puts [format "eco: hold margin %.1f ps, slew and capacitance margins %.0f%% and %.0f%% of the limit" \
   $hold_margin $slew_margin $cap_margin]
 
@@ -134,10 +135,6 @@ if {$reasons eq ""} {
   puts "eco: routed database needs no repair, passed on unchanged"
   exit
 }
-if {[lsearch -all -inline -not -glob $reasons "setup*"] eq ""} {
-  puts "eco: FAIL, [join $reasons {, }], which Vt swaps for hold and slew cannot mend"
-  exit 1
-}
 puts "eco: repairing [join $reasons {, }]"
 
 # Return the detailed router's count of rule violations in the design. The
@@ -161,7 +158,7 @@ puts "eco: routed database, $markers_before routing violations in the router's c
 
 # Mend hold and slew by Vt swaps
 # An ASAP7 cell has the same layout in each flavor, so a swap keeps every
-# wire. Slower flavors mend hold, faster ones slew.
+# wire. Faster flavors mend setup and slew, slower ones hold.
 set slower {SL L L R}
 set faster {R L L SL}
 
@@ -197,6 +194,61 @@ proc swap {inst master reason} {
   }
   dict set swapped [$inst getName] 1
   puts $swap_log "[$inst getName] $old -> [$master getName] ($reason)"
+}
+
+# Mend setup at SS by faster flavors
+# On each path within the setup margin at SS, the three cells of the data
+# path with the largest delay that have a faster flavor take it, where the
+# worst hold slack through the cell leaves 10 ps over the hold margin. A
+# swapped cell is not slowed again for hold below.
+set hold_spare [expr {$hold_margin + 10.0}]
+proc pin_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+set setup_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  set path_pins {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    lappend path_pins [[$path_end path] pins]
+  }
+  set changes {}
+  foreach pins $path_pins {
+    set stages {}
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+      set pin [lindex $pins $index]
+      set from [lindex $pins [expr {$index - 1}]]
+      if {[sta::Pin_is_top_level_port $pin] || [sta::Pin_is_top_level_port $from] || ![$pin is_driver] ||
+          [get_property $pin is_clock] || [$from instance] ne [$pin instance]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $changes [$inst getName]] || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set master [flavor_master $inst $faster]
+      if {$master eq "" || [get_property $pin slack_min] < $hold_spare} {
+        continue
+      }
+      lappend stages [list [expr {[pin_arrival $pin] - [pin_arrival $from]}] $inst $master]
+    }
+    foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 2] {
+      lassign $stage delay inst master
+      dict set changes [$inst getName] [list $inst $master [format "setup round %d, %.1f ps" $round $delay]]
+    }
+  }
+  dict for {name change} $changes {
+    swap {*}$change
+  }
+  incr setup_swaps [dict size $changes]
+  puts "eco: setup round $round, [llength $path_pins] paths under the setup margin, [dict size $changes] cells made faster"
+  if {[dict size $changes] == 0} {
+    break
+  }
+}
+if {$setup_swaps} {
+  set figures [measure]
+  print_figures "after setup swaps" $figures
 }
 
 for {set round 1} {$round <= 10} {incr round} {

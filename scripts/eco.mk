@@ -5,8 +5,9 @@ $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
 .PHONY: eco
 
-# ECO: extraction in a session of its own, then Vt swaps, and buffers with an
-# incremental route where swaps fall short. The margins can be set with
+# ECO: extraction in a session of its own, then Vt swaps (faster for setup at
+# SS, slower for hold), and buffers with an incremental route where swaps
+# fall short. The margins can be set with CROP_ECO_SETUP_MARGIN and
 # CROP_ECO_HOLD_MARGIN (ps), CROP_ECO_SLEW_MARGIN and CROP_ECO_CAP_MARGIN
 # (percent of the limit).
 eco: $(RESULTS)/5_eco.odb
