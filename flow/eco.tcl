@@ -210,16 +210,35 @@ for {set round 1} {$round <= 10} {incr round} {
   set path_pins {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
     -group_path_count 100000 -endpoint_path_count 1] {
-    lappend path_pins [[$path_end path] pins]
+    set pins [[$path_end path] pins]
+    if {[lindex $pins 0] ne [$path_end pin]} {
+      set pins [lreverse $pins]
+    }
+    if {[lindex $pins 0] ne [$path_end pin]} {
+      error "eco: a setup path's pins neither start nor end at its endpoint [get_full_name [$path_end pin]]"
+    }
+    lappend path_pins $pins
   }
   set changes {}
   foreach pins $path_pins {
+    # A path's pins run from its endpoint back through the launching
+    # register's clock pin into the clock tree. Keep the data path: up to the
+    # clock pin, or to an input port.
+    set data {}
+    foreach pin $pins {
+      if {[sta::Pin_is_top_level_port $pin]} {
+        break
+      }
+      lappend data $pin
+      if {[get_property $pin is_clock]} {
+        break
+      }
+    }
     set stages {}
-    for {set index 1} {$index < [llength $pins]} {incr index} {
-      set pin [lindex $pins $index]
-      set from [lindex $pins [expr {$index - 1}]]
-      if {[sta::Pin_is_top_level_port $pin] || [sta::Pin_is_top_level_port $from] || ![$pin is_driver] ||
-          [get_property $pin is_clock] || [$from instance] ne [$pin instance]} {
+    for {set index 0} {$index + 1 < [llength $data]} {incr index} {
+      set pin [lindex $data $index]
+      set from [lindex $data [expr {$index + 1}]]
+      if {![$pin is_driver] || [$from instance] ne [$pin instance]} {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
