@@ -26,6 +26,7 @@ set hold_margin [expr {[env_var_exists_and_non_empty CROP_ECO_HOLD_MARGIN] ? $::
 set slew_margin [expr {[env_var_exists_and_non_empty CROP_ECO_SLEW_MARGIN] ? $::env(CROP_ECO_SLEW_MARGIN) : 5.0}]
 set cap_margin [expr {[env_var_exists_and_non_empty CROP_ECO_CAP_MARGIN] ? $::env(CROP_ECO_CAP_MARGIN) : 5.0}]
 set setup_keep [expr {[env_var_exists_and_non_empty CROP_ECO_SETUP_KEEP] ? $::env(CROP_ECO_SETUP_KEEP) : 40.0}]
+set setup_floor [expr {[env_var_exists_and_non_empty CROP_ECO_SETUP_FLOOR] ? $::env(CROP_ECO_SETUP_FLOOR) : 15.0}]
 set rebuffer [expr {[env_var_exists_and_non_empty CROP_ECO_REBUFFER] ? $::env(CROP_ECO_REBUFFER) : 1}]
 set setup_margin [expr {[env_var_exists_and_non_empty CROP_ECO_SETUP_MARGIN] ? $::env(CROP_ECO_SETUP_MARGIN) : 3.0}]
 puts [format "eco: hold margin %.1f ps, slew and capacitance margins %.0f%% and %.0f%% of the limit" \
@@ -278,9 +279,18 @@ for {set round 1} {$round <= 10} {incr round} {
   set path_pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
     -group_path_count 100000 -endpoint_path_count 1] {
+    # Keep the drivers of the data path: from the endpoint back to the
+    # launching clock pin or an input port, never the clock tree.
+    set all [[$path_end path] pins]
+    if {[lindex $all 0] ne [$path_end pin]} {
+      set all [lreverse $all]
+    }
     set pins {}
-    foreach pin [[$path_end path] pins] {
-      if {![sta::Pin_is_top_level_port $pin] && [$pin is_driver]} {
+    foreach pin $all {
+      if {[sta::Pin_is_top_level_port $pin] || [get_property $pin is_clock]} {
+        break
+      }
+      if {[$pin is_driver]} {
         lappend pins $pin
       }
     }
@@ -342,6 +352,15 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   puts "eco: swap round $round, [llength $path_pins] paths under the hold margin, $hold_swaps cells slowed,\
     [expr {[dict size $changes] - $hold_swaps}] drivers strengthened"
+
+  # Where paths under the hold margin are left with no cell that keeps the
+  # setup slack asked for, ask for half as much, down to the floor, before
+  # any buffering.
+  if {[dict size $changes] == 0 && [llength $path_pins] && $setup_keep > $setup_floor} {
+    set setup_keep [expr {max($setup_floor, $setup_keep / 2.0)}]
+    puts [format "eco: hold swaps now take cells with %.1f ps of setup slack" $setup_keep]
+    continue
+  }
   if {[dict size $changes] == 0} {
     break
   }

@@ -33,3 +33,9 @@ final-3,extraction at SS and FF,8.2,0.0,3.0,,,7433,flow's own report on eco-1's 
 signoff-3,sign-off run of final-3,8.2,0.0,3.0,,0,7434,SIGNOFF PASS (28 passed) in both modes at SS TT and FF; runs/signoff.csv recorded; own clock report fails on 5 port registers (-32.7 ps)
 cts-13,clock tree and repair,5.3,0.0,4.9,,,7390,from place-7; port registers over 12 ps early delayed behind a clock buffer of their own (17 registers in 5 groups); port registers 0 over 20 ps worst +16.5 (estimated); 3586 hold buffers
 grt-7,global route and repair,5.3,0.0,5.0,0,,7431,from cts-13; no overflow; clock report on estimated wires: clk port registers worst +15.6 ps; scan_en tree worst slew 242.4 ps
+place-8,detailed placement,-24.1,-445.7,,,,6830,release run from a clean checkout of 281cd0f with an empty build folder; database identical to place-7
+cts-14,clock tree and repair,5.3,0.0,4.9,,,7390,release run; database identical to cts-13
+grt-8,global route and repair,5.3,0.0,5.0,0,,7431,release run; same figures as grt-7
+route-6,detailed route,,,,,0,,release run from grt-8 on 12 threads; 18224 violations then 2947 2387 89 4 4 and 0; 1 h 46 min; peak 23.8 GB
+eco-2,ECO on the routed database,-7.7,,2.9,,,,stopped: extracted before setup at SS -7.7 ps (one path from u_pointer_map's macro to u_split.heavy_hold) and hold at FF -3.6 ps; the stage had no setup repair
+eco-3,ECO on the routed database,-7.7,,,,,,stopped: the new setup step read each path's pins in the wrong direction and found no cell to swap
