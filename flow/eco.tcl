@@ -20,9 +20,12 @@ if {$::env(CROP_ECO_STEP) eq "extract"} {
 }
 
 # Read the margins
-# The hold margin is 3 ps because sign-off's own extraction read hold within
-# 0.2 ps of this stage's on the earlier swap trial (3.8 against 4.0 ps).
-set hold_margin [expr {[env_var_exists_and_non_empty CROP_ECO_HOLD_MARGIN] ? $::env(CROP_ECO_HOLD_MARGIN) : 3.0}]
+# The hold margin is 2.5 ps because sign-off's own extraction read hold
+# within 0.2 ps of this stage's on the earlier swap trial (3.8 against
+# 4.0 ps) and equal to it in signoff-3 (3.0 ps). At 3 ps the release run's
+# swaps stopped at 2.9 ps, and the buffering that followed rerouted around
+# the whole design.
+set hold_margin [expr {[env_var_exists_and_non_empty CROP_ECO_HOLD_MARGIN] ? $::env(CROP_ECO_HOLD_MARGIN) : 2.5}]
 set slew_margin [expr {[env_var_exists_and_non_empty CROP_ECO_SLEW_MARGIN] ? $::env(CROP_ECO_SLEW_MARGIN) : 5.0}]
 set cap_margin [expr {[env_var_exists_and_non_empty CROP_ECO_CAP_MARGIN] ? $::env(CROP_ECO_CAP_MARGIN) : 5.0}]
 set setup_keep [expr {[env_var_exists_and_non_empty CROP_ECO_SETUP_KEEP] ? $::env(CROP_ECO_SETUP_KEEP) : 40.0}]

@@ -66,8 +66,8 @@ flow and floorplan checks, and `signoff run --early` on the placed database.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow, one database a stage under `build/crop` |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/crop/views`, checked |
-| `make eco` | the ECO stage on the routed database: extraction, then threshold-voltage swaps and buffers where timing or slew misses, or the database passed on unchanged |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) in `build/crop/views`, checked |
+| `make eco` | the ECO stage on the routed database: extraction, then threshold-voltage swaps (faster for setup, slower for hold) and buffers where timing or slew still misses, or the database passed on unchanged |
 | `make correlate` | the global-route estimate against extraction: the worst hold paths term by term and the highest slews |
 | `make macro-timing` | worst setup and hold into and out of the macros at SS and FF |
 | `make bumps` | the bump feed points for the drop analysis, from the final grid |
