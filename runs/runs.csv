@@ -40,3 +40,4 @@ route-6,detailed route,,,,,0,,release run from grt-8 on 12 threads; 18224 violat
 eco-2,ECO on the routed database,-7.7,,2.9,,,,stopped: extracted before setup at SS -7.7 ps (one path from u_pointer_map's macro to u_split.heavy_hold) and hold at FF -3.6 ps; the stage had no setup repair
 eco-3,ECO on the routed database,-7.7,,,,,,stopped: the new setup step read each path's pins in the wrong direction and found no cell to swap
 eco-4,ECO on the routed database,4.9,,2.9,,,,stopped: 6 cells made faster mended setup at SS (-7.7 to +4.9 ps); hold swaps stopped at 2.9 ps at FF under the 3 ps margin, and the buffering's incremental detailed route rerouted around the whole design (70% of its first pass after 26 min)
+eco-5,ECO on the routed database,4.9,,2.9,,,,stopped: hold swaps asked for 40 then 20 then 15 ps of setup slack and found no cell on the last two paths at FF (2.9 ps); buffering below the 3 ps margin began the whole-design reroute again
