@@ -207,8 +207,9 @@ buffers.
 
 The five ``clk`` port registers still over 30 ps (``u_load.number`` and ``u_load.group``)
 are now early, not late. They hang on two leaves of the ungated tree (``clk_regs``) that
-the estimate put within 20 ps of the mean. This is the first attempt at this class, and
-the item stays in ``signoff/pending`` with its figure.
+the estimate put within 20 ps of the mean. That was the first attempt at this class, and
+the item stood in ``signoff/pending`` with its figure until the second attempt, below,
+passed in ``final-4``.
 
 Sign-off
 --------
@@ -298,3 +299,81 @@ Global route on it (``grt-7``) came out as ``grt-6``: setup +5.3 ps, hold 16.3 p
 and 5.0 ps at FF, no overflow. The clock report on ``grt-7`` (estimated wires, without
 derates) put the worst ``clk`` port register at +15.6 ps (``u_load.beat_data``, late),
 and the ``aclk`` tree 6.4 ps after ``clk``.
+
+Release run
+-----------
+
+The release run was ``make signoff`` from a clean checkout of 281cd0f (the delayed port
+registers and detailed routing on 12 threads) with an empty build folder. Placement
+(``place-8``) and the clock tree (``cts-14``) came out as identical databases to
+``place-7`` and ``cts-13``, and global route (``grt-8``) with the figures of ``grt-7``.
+Detailed routing on 12 threads (``route-6``) took 1 h 46 min, against 2 h 36 min on 8,
+and ended with no violation.
+
+Extraction of ``route-6`` read setup at SS at -7.7 ps on one path, from the read port of
+``u_pointer_map``'s macro through 17 cells to ``u_datapath.u_split.heavy_hold``, where
+``route-5`` had left +8.2 ps: the same placement routed on another thread count took
+other detours. The ECO stage mended only hold and slew, so it stopped there
+(``eco-2``). It now first swaps cells on each path within 3 ps of setup at SS to the
+faster flavor: the three with the largest delay a round, where the worst hold slack
+through the cell leaves 10 ps over the hold margin, so that no cell of the clock tree and
+no cell near a hold miss changes. A swap keeps every wire. The first version read each
+path's pins in the wrong order (they run from the endpoint back into the launching
+clock tree) and found no cell (``eco-3``). With that mended, the stage was run again by
+``make signoff`` in the same checkout, which reran the ECO stage and everything after
+it; the earlier stages' inputs were unchanged, so their databases stood.
+
+In ``eco-4`` the setup swaps took setup at SS from -7.7 to +4.9 ps with 6 cells, but the
+hold swaps stopped at 2.9 ps at FF, under the stage's 3 ps hold margin, with no cell of
+40 ps setup slack left on two paths. The buffering that followed began an incremental
+detailed route that rerouted around the whole design (70% of its first pass after
+26 minutes), and was stopped. The hold swaps now ask for half as much setup slack, down
+to 15 ps, before any buffering, and keep to the data path from the endpoint back to the
+launching clock pin. At 15 ps the two paths still had no cell (``eco-5``, stopped at the
+same buffering). The hold margin is now 2.5 ps: sign-off's own extraction read hold equal
+to the stage's in ``signoff-3`` (3.0 ps) and within 0.2 ps on the earlier swap trial. At
+e2e62db the stage passed (``eco-6``)::
+
+    eco: figure                       before      after
+    eco: setup SS (ps)                  -7.7        4.9
+    eco: hold SS (ps)                    8.6       18.4
+    eco: hold FF (ps)                   -3.6        2.5
+    eco: clock-pin slew SS (ps)         41.9       41.9
+    eco: clock-pin slew FF (ps)         36.2       36.2
+    eco: slew misses SS                    0          0
+    eco: capacitance misses SS             0          0
+    eco: cells swapped                               40
+    eco: cells added                                  0
+    eco: nets routed again                            0
+    compare_wires: PASS, every signal net outside the exception list has the same wires
+
+The signed-off database is therefore what ``make signoff`` builds from e2e62db, but it was
+not built by one ``make signoff`` from a clean checkout of that commit: the stages up to
+detailed routing ran from a clean checkout of 281cd0f, whose inputs to them e2e62db keeps
+unchanged, and the ECO stage and what follows ran four more times in that checkout.
+
+``signoff-4`` ran the sign-off command on ``final-4`` (setup +4.9 ps at SS, hold +2.5 ps
+at FF in the flow's own report)::
+
+    PASS  slack        36 of 36 items passed, 299 s
+    PASS  routing      6 of 6 items passed, 924 s
+    PASS  drc          3 of 3 items passed, 1054 s
+    figures: ... power_mw=58.67 period_ns=1.111 setup_slack_ns=0.004931 hold_slack_ns=0.002539 ...
+    SIGNOFF PASS crop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on the same database all passed (``make own-checks``): scan shift
+simulation (23,474 bits, no miss), SLVT share (0.8%), four-state reset check, and the
+clock report, whose port registers the second attempt brought within the limit:
+
+=====================================  ==================  ==================
+``make clock-report``, extracted       ``final-3``         ``final-4``
+=====================================  ==================  ==================
+``clk`` port registers over 30 ps      5 of 1,116          0 of 1,116
+Worst ``clk`` port register, SS        -32.7 ps            -20.5 ps
+Worst ``clk`` port register, FF        -26.5 ps            +17.8 ps
+``clk`` mean / skew at SS              343.8 / 112.1 ps    347.5 / 115.5 ps
+``aclk`` less ``clk`` at SS            +8.0 ps             +4.6 ps
+Worst clock-pin slew at TT             36.2 ps             37.4 ps
+=====================================  ==================  ==================
+
+``signoff/pending`` is empty.

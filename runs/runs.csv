@@ -41,3 +41,6 @@ eco-2,ECO on the routed database,-7.7,,2.9,,,,stopped: extracted before setup at
 eco-3,ECO on the routed database,-7.7,,,,,,stopped: the new setup step read each path's pins in the wrong direction and found no cell to swap
 eco-4,ECO on the routed database,4.9,,2.9,,,,stopped: 6 cells made faster mended setup at SS (-7.7 to +4.9 ps); hold swaps stopped at 2.9 ps at FF under the 3 ps margin, and the buffering's incremental detailed route rerouted around the whole design (70% of its first pass after 26 min)
 eco-5,ECO on the routed database,4.9,,2.9,,,,stopped: hold swaps asked for 40 then 20 then 15 ps of setup slack and found no cell on the last two paths at FF (2.9 ps); buffering below the 3 ps margin began the whole-design reroute again
+eco-6,ECO on the routed database,4.9,0.0,2.5,,,,release run at e2e62db: extracted before setup at SS -7.7 ps and hold at FF -3.6 ps; 6 cells made faster for setup and 34 slower for hold; no cell added; every wire kept (compare_wires PASS); router check 697 before and after
+final-4,extraction at SS and FF,4.9,0.0,2.5,,,7431,flow's own report on eco-6's database; SLVT 434 (0.8%)
+signoff-4,sign-off run of final-4,4.9,0.0,2.5,,0,7432,release run: SIGNOFF PASS (28 passed) in both modes at SS TT and FF; runs/signoff.csv recorded; own checks PASS (clock report: clk port registers worst -20.5 ps at SS); views PASS

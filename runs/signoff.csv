@@ -1,16 +1,16 @@
 name,figure,value
 crop,bench_quad_cycles,2
 crop,bench_rmw_cycles,10
-crop,cell_area_um2,7433.6
+crop,cell_area_um2,7432.24
 crop,core_area_um2,25350.7
 crop,die_area_um2,26833.2
 crop,die_aspect,2
 crop,excepted_endpoints,0
 crop,exceptions,2
-crop,hold_slack_ns,0.003017
+crop,hold_slack_ns,0.002539
 crop,period_ns,1.111
-crop,power_mw,58.6599
-crop,setup_slack_ns,0.008246
+crop,power_mw,58.6699
+crop,setup_slack_ns,0.004931
 crop,synth_cells,48366
 crop,timed_endpoints,30914
-crop,wire_length_um,438966
+crop,wire_length_um,438987
