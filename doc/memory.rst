@@ -162,7 +162,7 @@ hazard-free light stream (``FIGURE quad_cycles``). ``signoff`` reports them as
      - 8
      - 10
      - 2.00
-   * - Final netlist of ``final-3``, ``gatesim`` under ``signoff`` (``signoff-3``)
+   * - Final netlist of ``final-4``, ``gatesim`` under ``signoff`` (``signoff-4``)
      - 8
      - 10
      - 2.00
@@ -186,7 +186,7 @@ clock-to-output of 218 ps and 50 ps of setup and of hold on every input. That vi
 loaded at both corners, and the constraints derate the macro's delays by 10% either way
 (``set_timing_derate`` on ``fakeram_256x64``). Every figure in the table is therefore an
 estimate. The table comes from ``make macro-timing`` on the final database of
-``final-3`` with its extracted parasitics.
+``final-4`` with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -195,17 +195,17 @@ estimate. The table comes from ``make macro-timing`` on the final database of
      - SS (0.63 V, 100 C)
      - FF
    * - Setup into the macros (address, write data, enables)
-     - 254.3 ps
-     - 553.9 ps
+     - 252.0 ps
+     - 549.4 ps
    * - Hold into the macros
-     - 103.0 ps
-     - 11.3 ps
+     - 94.3 ps
+     - 12.3 ps
    * - Setup out of the macros (``rd_out`` to the registers of cycle 1)
-     - 8.2 ps
-     - 356.4 ps
+     - 4.9 ps
+     - 344.1 ps
    * - Hold out of the macros
-     - 135.4 ps
-     - 162.8 ps
+     - 134.7 ps
+     - 161.7 ps
 
 You get the four figures of a corner from ``scripts/macro_timing.tcl``, which loads one
 corner's libraries in a session of its own, reads the database, the functional

@@ -218,7 +218,7 @@ Clocks, resets and modes
      - ``clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 343.8 ps insertion at SS, extracted (``final-3``)
+     - 347.5 ps insertion at SS, extracted (``final-4``)
    * - AXI4-Lite
      - ``aclk``
      - 2.222 ns (450 MHz), divided from ``clk`` outside the block, rising edges aligned
@@ -241,7 +241,7 @@ the FF corner, so the ``aclk`` tree is built to the insertion of the ``clk`` tre
 
 The ``clk`` tree came out longer than the 250 ps that this plan first derived for a tree
 of about four ``BUFx12`` levels. The clock report (``make clock-report``) on the final
-database of ``final-3``, extracted and without derates, splits the insertion at SS as
+database of ``final-4``, extracted and without derates, splits the insertion at SS as
 follows:
 
 =================================  ============  ============
@@ -249,11 +249,11 @@ Part of the insertion at SS        ``clk``       ``aclk``
 =================================  ============  ============
 Port to the root buffer            4.1 ps        4.5 ps
 Delay buffers at the root          none          7, 158.8 ps
-Root buffer                        28.1 ps       24.6 ps
-Tree to the registers' mean        311.6 ps      164.0 ps
+Root buffer                        28.0 ps       24.6 ps
+Tree to the registers' mean        315.4 ps      164.2 ps
 ``BUFx12`` levels below the root   6 to 9        5 to 6
-Registers' mean arrival            343.8 ps      351.8 ps
-Skew (max less min)                112.1 ps      30.2 ps
+Registers' mean arrival            347.5 ps      352.2 ps
+Skew (max less min)                115.5 ps      29.5 ps
 =================================  ============  ============
 
 Most of the tree's levels come from the clock gates. The tree builder builds each gated

@@ -1,0 +1,156 @@
+Angelfish-CROP 1.0 release note
+===============================
+
+Angelfish-CROP 1.0 is the fragment blend and re-merge unit ``crop``, delivered as one
+hard block on ASAP7 and closed flat at 900 MHz at the SS corner (0.63 V, 100 C). It
+holds a 32x32-pixel tile at 4x MSAA in nine ``fakeram_256x64`` macros and blends in
+``LANES`` = 4 lanes. The ports and registers are in the Angelfish-CROP interface, and
+what the chip must provide is in the Angelfish-CROP integration notes.
+
+Sign-off
+--------
+
+Release 1.0 is the flow of commit e2e62db; this note and the records that name the
+release run landed after it, and change no input of the flow. The sign-off run
+``signoff-4`` ran ``signoff run signoff/crop.toml --record`` on the final database
+``final-4``, in both modes (``func`` and ``shift``) at SS, TT and FF, with parasitics
+extracted by the sign-off command itself. Its verdict was::
+
+   SIGNOFF PASS crop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+How the database was built: ``make signoff`` started from a clean checkout of 281cd0f
+with an empty build folder and ran every stage to detailed routing. The ECO stage then
+failed on setup at SS after extraction (-7.7 ps on one path), which the stage could not
+mend, and it was mended in the flow in four commits, up to e2e62db. Each time ``make
+signoff`` ran again in the same checkout at the new commit and rebuilt the ECO stage and
+everything after it; the earlier stages' inputs were unchanged, so their databases stood
+(the record of the closure gives each run). The signed-off database is what ``make
+signoff`` builds from e2e62db, but one ``make signoff`` from a clean checkout of e2e62db
+has not been run.
+
+The figures of that run, as the sign-off command printed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Result
+   * - Setup slack at SS (``setup_slack_ns``)
+     - 0 or more at 1.111 ns
+     - +4.9 ps (``setup_slack_ns=0.004931``)
+   * - Hold slack, worst corner (``hold_slack_ns``)
+     - 0 or more
+     - +2.5 ps at FF (``hold_slack_ns=0.002539``), +18.4 ps at SS
+   * - Sustained quad rate (``bench_quad_cycles``)
+     - 2.0 cycles per quad at most
+     - 2.0
+   * - Read-modify-write (``bench_rmw_cycles``)
+     - 10 cycles at most
+     - 10
+   * - Synthesized cells (``synth_cells``)
+     - 100,000 at most
+     - 48,366
+   * - Die area (``die_area_um2``)
+     - 231.660 x 115.830 um, fixed
+     - 26,833 um2 (231.660 x 115.830 um)
+   * - Static IR drop (``drop/VDD``, ``drop/VSS``)
+     - 3% per rail
+     - VDD 9.27 mV (1.32%), VSS 9.51 mV (1.36%)
+   * - Power on the workload run (``power_mw``)
+     - recorded
+     - 58.67 mW
+
+The run record ``runs/signoff.csv`` holds these figures, written with ``--record`` from
+the same run, and later runs are compared against it. The ``gatesim`` check ran every
+testbench run on the synthesized and the final netlist: each of its runs passed from three random starts (``seed1`` to ``seed3``) and from all ones.
+
+The project's own checks ran on the same database with ``make own-checks``:
+
+=============================  ==========================================================
+Check                          Result
+=============================  ==========================================================
+Scan shift simulation          PASS, 23,474 bits on 8 chains, no miss
+Clock report                   PASS: ``clk`` port registers within 20.5 ps of the mean at SS, ``aclk`` 4.6 ps after ``clk``, clock-pin slew 37.4 ps at TT
+SLVT share                     PASS, 0.8% of the cells
+Four-state reset check         PASS
+=============================  ==========================================================
+
+Open items
+----------
+
+Every item that is not met stands in ``signoff/pending`` with its figure and cause. The
+sign-off command still runs and prints each one. At release the list is empty: the last item, the ``clk`` port registers against the mean, passed in ``final-4`` on the second attempt (delay buffers for early port registers, ``cts-13``).
+
+Known and left as they are:
+
+- The detailed router's own check reads 697 violations on the routed database, though
+  detailed routing ended with none and sign-off's routing, DRC and LVS checks pass. The
+  ECO stage counts them before and after and fails if they grow.
+- The ``scan_en`` tree's slews read about 76 ps worse extracted than estimated (276
+  against 200 ps in ``final-3``), inside the limit only through the 20% margin of global
+  route's repair.
+- The insertion delay of the ``clk`` tree (about 344 ps at SS) is above the 250 ps that the
+  plan first derived; the plan says where it goes.
+
+Hand-off views
+--------------
+
+The views are built from the final database of the signed-off run and checked against
+its netlist.
+
+==================  ===============================================================
+View                Content
+==================  ===============================================================
+``crop.gds``        the layout, with the nine macros as empty cells
+``crop.lef``        the abstract, with every pin and the occupied layers
+``crop_slow.lib``   timing model at SS, written in a session with only SS loaded
+``crop_fast.lib``   timing model at FF, written in a session with only FF loaded
+``crop.v``          the final netlist
+``crop.spef``       the extracted parasitics, for SS and FF alike
+``crop.sdc``        the functional constraints
+``crop_shift.sdc``  the scan shift constraints
+==================  ===============================================================
+
+The kit gives the fragment-store macro as an abstract and a typical Liberty view only,
+so the chip merges its own layout of the macro into the GDS, and the timing models rest
+on the typical view with a 10% derate on the macro. The platform's extraction rules
+describe one corner, so one SPEF serves SS and FF. The Angelfish-CROP fragment store
+gives the bank map, the latency and the estimated timing at the macros' pins.
+
+To rebuild the views, run the flow and the sign-off, then write and check the views:
+
+.. code-block:: shell
+
+   make signoff
+   make views
+
+``make signoff`` builds every stage to GDS under ``build/crop``, runs the sign-off
+command and then the project's own checks. ``make views`` copies the GDS, netlist,
+parasitics and both modes' constraints, writes the abstract and the two timing models in
+one OpenROAD session for each corner, and runs ``scripts/check_views.py`` on the result.
+The check compares every view with the netlist's ports, holds the south pins to the
+crossbar's order and the west pins to their planned order, and holds every port arc of
+both timing models to the port budgets of the constraints.
+
+You can show that the view check stops on a bad view with ``make check-views-fault``
+(an abstract without ``quad_data[0]``), ``make check-pin-order-fault`` (two south pins
+swapped) and ``make check-budget-fault`` (one setup arc too slow for its budget). Each
+works on a copy of the views under ``build/faults/views`` and ends with a PASS line.
+
+The hand-off views of 1.0 were built by ``make views`` on ``final-4`` in the checkout of
+the release run (e2e62db), and the check printed:
+
+.. code-block:: text
+
+   check_views: 8 of 8 views in build/crop/views
+   check_views: crop.v 545 port bits, 132 masters
+   check_views: crop.sdc clocks clk on clk, aclk on aclk
+   check_views: crop_shift.sdc clocks clk on clk, aclk on aclk
+   check_views: crop.lef 231.66 x 115.83 um, 547 pins
+   check_views: crop.lef pin order checked, 418 south pins west to east on M5, 127 west pins south to north on M4
+   check_views: crop_slow.lib port budgets at 536 ports, least margin in ps: hold 143.8 at s_axi_awvalid, output 192.7 at flush_data[49], setup 27.1 at flush_ready
+   check_views: crop_fast.lib port budgets at 536 ports, least margin in ps: hold 48.0 at s_axi_wdata[3], output 314.2 at flush_data[49], setup 200.6 at flush_ready
+   check_views: crop.spef 545 ports, 53941 nets
+   check_views: note, crop.gds references fakeram_256x64, for which the kit has no layout
+   check_views: PASS, every view is there and agrees with the netlist

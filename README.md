@@ -6,47 +6,49 @@ fragments per pixel, in nine 256x64 SRAM macros, and blends each shaded quad onc
 stored fragment in four blend lanes. It is closed flat, as the level `crop`, on ASAP7 at
 900 MHz at the SS corner (0.63 V, 100 C).
 
-![crop after routing (final-3)](runs/crop_route.png)
+![crop after routing (final-4)](runs/crop_route.png)
 
-The design is **not signed off** yet, for one of the project's own checks. The sign-off
-command passes: `signoff-3`, a whole run of `make signoff` on the database rebuilt from
-synthesis, stage by stage, with the flow inputs of commit 72ca2e9, ended `SIGNOFF PASS
-crop: 28 passed` in both modes at SS, TT and FF. On the same database 5 of 1,116 `clk`
-port registers lie more than the project's 30 ps from the clock mean (worst -32.7 ps at
-SS, against 17 and +39.3 ps before), which stands in `signoff/pending`. The scan shift
-simulation, the four-state check, the SLVT share, the `aclk` tree and the clock-pin slew
-at TT pass. The flow rebuilds it from synthesis to GDS with `make signoff`: the clock tree
-splits slow leaves and re-taps the clock gates of late port registers, global routing
-repairs with a 20 ps hold margin at the macros and 20% slew margin, and an ECO stage on
-the routed database mends the last hold misses by threshold-voltage swaps that keep
-every wire (`runs/closure.rst`, `runs/eco.rst`). Figures below name the run that gave
-them (`runs/runs.csv`, records in `runs/`). The RTL was frozen with its outline
-(Angelfish-CROP plan, Floorplan), and changed once since, for a review finding.
+The design is **signed off**. `signoff-4`, the release run, ended `SIGNOFF PASS crop: 28
+passed` in both modes (`func` and `shift`) at SS, TT and FF, and the project's own checks
+(scan shift simulation, clock report, SLVT share, four-state check) pass on the same
+database, `final-4`; `signoff/pending` is empty. The database is what `make signoff`
+builds from commit e2e62db: the run started as `make signoff` from a clean checkout of
+281cd0f with an empty build folder, and when the ECO stage failed on setup at SS after
+extraction it was mended in the flow and `make signoff` was run again in that checkout,
+rebuilding the ECO stage and what follows (`runs/closure.rst`, Release run). One `make
+signoff` from a clean checkout of e2e62db itself has not been run. The flow splits slow
+clock leaves, re-taps clock gates and delays early port registers behind clock buffers of
+their own; global routing repairs with a 20 ps hold margin at the macros and 20% slew
+margin; and an ECO stage on the routed database mends the last setup and hold misses by
+threshold-voltage swaps that keep every wire (`runs/closure.rst`, `runs/eco.rst`).
+Figures below name the run that gave them (`runs/runs.csv`, records in `runs/`). The RTL
+was frozen with its outline (Angelfish-CROP plan, Floorplan), and changed once since, for
+a review finding.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +8.2 ps, extracted | `signoff-3` |
-| Hold at SS and FF | no negative slack | +3.0 ps at FF, +20.5 ps at SS (`eco-1`: 68 threshold-voltage swaps) | `signoff-3` |
-| AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-3` |
-| `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-3` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over, both modes | `signoff-3` |
-| Clock-pin slew | 60 ps at TT | worst 36.2 ps at TT, 42.0 ps at SS, extracted | `signoff-3`, `make clock-report` |
-| Port registers against the mean | 30 ps | sign-off's limit (55.6 ps) passes; **5 of 1,116 over 30 ps**, worst -32.7 ps at SS (pending) | `make clock-report` on `final-3` |
-| `aclk` tree against `clk` tree | built to its insertion | means 351.8 / 343.8 ps at SS, 210.8 / 214.7 ps at FF | `make clock-report` on `final-3` |
-| Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `signoff-3`, run `test=workload` |
-| Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `signoff-3`, run `test=workload` |
-| Cells | 50,000 estimated, 100,000 at most | 48,375 synthesized, 53,623 routed | `place-7`, `final-3` |
-| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-3` |
-| Starting utilization | 52% | 51.9% | `place-7` |
-| DRC, LVS, antennas, routing | clean | clean (0 DRC after pass 5, no antenna violation) | `route-5`, `signoff-3` |
-| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV on VDD (1.32%), 9.51 mV on VSS (1.36%) | `signoff-3` |
-| Power | workload run | 58.7 mW | `signoff-3` |
-| SLVT share | 25% of cells at most | 0.8% | `make vt-share` on `final-3` |
-| Scan | 8 chains, no chain across clocks | 7 x 913 on `clk`, 895 on `aclk`; shift simulation 23,474 bits, 0 misses | `make scan-sim` on `final-3` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff-3` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff-3` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and checked (`check_views.py` PASS, pin order and port budgets included) | `make views` on `final-3` |
-| Run record | `runs/signoff.csv` | written with `--record` (15 figures) | `signoff-3` |
+| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.9 ps, extracted | `signoff-4` |
+| Hold at SS and FF | no negative slack | +2.5 ps at FF, +18.4 ps at SS (`eco-6`: 6 cells made faster for setup, 34 slower for hold) | `signoff-4` |
+| AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-4` |
+| `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-4` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over, both modes | `signoff-4` |
+| Clock-pin slew | 60 ps at TT | worst 37.4 ps at TT, 41.9 ps at SS, extracted | `signoff-4`, `make clock-report` on `final-4` |
+| Port registers against the mean | 30 ps | 0 of 1,116 `clk` port registers over 30 ps: worst -20.5 ps at SS, +17.8 ps at FF; `aclk` +20.7 ps | `make clock-report` on `final-4` |
+| `aclk` tree against `clk` tree | built to its insertion | means 352.2 / 347.5 ps at SS, 211.0 / 217.8 ps at FF | `make clock-report` on `final-4` |
+| Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `signoff-4`, run `test=workload` |
+| Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `signoff-4`, run `test=workload` |
+| Cells | 50,000 estimated, 100,000 at most | 48,366 synthesized, 53,622 routed | `signoff-4` |
+| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-4` |
+| Starting utilization | 52% | 51.9% | `place-8` |
+| DRC, LVS, antennas, routing | clean | clean (0 DRC after detailed routing, no antenna violation) | `route-6`, `signoff-4` |
+| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS | `signoff-4` |
+| Power | workload run | 58.7 mW | `signoff-4` |
+| SLVT share | 25% of cells at most | 0.8% | `make vt-share` on `final-4` |
+| Scan | 8 chains, no chain across clocks | 7 x 913 on `clk`, 895 on `aclk`; shift simulation 23,474 bits, 0 misses | `make scan-sim` on `final-4` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff-4` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff-4` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | built and checked (`check_views.py` PASS, pin order, port budgets and both modes' SDC included) | `make views` on `final-4` |
+| Run record | `runs/signoff.csv` | written with `--record` (15 figures) | `signoff-4` |
 
 ## Running it
 
