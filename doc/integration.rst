@@ -43,7 +43,7 @@ corner. The block's constraints add those 25 ps to the uncertainty of every cros
 up to that figure is already closed inside the block. Check the ``clk`` to ``aclk`` skew
 at the block's pins in the chip's timing, since the block can't see it.
 
-The clock report (``make clock-report``) on the final database of ``final-4``, extracted
+The clock report (``make clock-report``) on the final database of ``final-5``, extracted
 and without derates, gives the trees as follows. Insertion counts from the port to the
 registers' clock pins.
 
@@ -92,7 +92,7 @@ Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the 
 domain and chain 7 the ``aclk`` domain. ``scan_en`` must be low in functional
 operation. The chain lengths and the inversions along each chain come from the layout
 and are read from the routed netlist. The scan shift simulation (``make scan-sim``) on
-the final database of ``final-4`` gives:
+the final database of ``final-5`` gives:
 
 =========  ==========  =========  ===========  ================================
 Chains     Clock       Flops      Inversions   ``scan_out`` against ``scan_in``
@@ -110,7 +110,7 @@ Power
 Feed the block from bump pads directly over its M9 straps, each rail on a grid of at
 most 40 um, with pads of about 16 um. Each of the nine fragment-store macros is taken at
 3 mW. The static drop inside the block must stay within 3% of the supply on each rail,
-and the chip's own drop adds to it. The sign-off run ``signoff-4`` fed the grid at bump
+and the chip's own drop adds to it. The sign-off run ``signoff-5`` fed the grid at bump
 pads of that kind (``signoff/crop_bumps.toml``, 330 points on VDD and 240 on VSS) and
 measured, on the workload run's activity at TT:
 

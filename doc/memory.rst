@@ -162,7 +162,7 @@ hazard-free light stream (``FIGURE quad_cycles``). ``signoff`` reports them as
      - 8
      - 10
      - 2.00
-   * - Final netlist of ``final-4``, ``gatesim`` under ``signoff`` (``signoff-4``)
+   * - Final netlist of ``final-5``, ``gatesim`` under ``signoff`` (``signoff-5``)
      - 8
      - 10
      - 2.00
@@ -186,7 +186,7 @@ clock-to-output of 218 ps and 50 ps of setup and of hold on every input. That vi
 loaded at both corners, and the constraints derate the macro's delays by 10% either way
 (``set_timing_derate`` on ``fakeram_256x64``). Every figure in the table is therefore an
 estimate. The table comes from ``make macro-timing`` on the final database of
-``final-4`` with its extracted parasitics.
+``final-5`` with its extracted parasitics.
 
 .. list-table::
    :header-rows: 1

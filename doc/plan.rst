@@ -218,7 +218,7 @@ Clocks, resets and modes
      - ``clk``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 347.5 ps insertion at SS, extracted (``final-4``)
+     - 347.5 ps insertion at SS, extracted (``final-5``)
    * - AXI4-Lite
      - ``aclk``
      - 2.222 ns (450 MHz), divided from ``clk`` outside the block, rising edges aligned
@@ -241,7 +241,7 @@ the FF corner, so the ``aclk`` tree is built to the insertion of the ``clk`` tre
 
 The ``clk`` tree came out longer than the 250 ps that this plan first derived for a tree
 of about four ``BUFx12`` levels. The clock report (``make clock-report``) on the final
-database of ``final-4``, extracted and without derates, splits the insertion at SS as
+database of ``final-5``, extracted and without derates, splits the insertion at SS as
 follows:
 
 =================================  ============  ============

@@ -10,23 +10,21 @@ what the chip must provide is in the Angelfish-CROP integration notes.
 Sign-off
 --------
 
-Release 1.0 is the flow of commit e2e62db; this note and the records that name the
-release run landed after it, and change no input of the flow. The sign-off run
-``signoff-4`` ran ``signoff run signoff/crop.toml --record`` on the final database
-``final-4``, in both modes (``func`` and ``shift``) at SS, TT and FF, with parasitics
-extracted by the sign-off command itself. Its verdict was::
+Release 1.0 is the flow of commit da95498; this note and the records that name the
+release run landed after it, and change no input of the flow. The release run was one
+``make signoff`` from a clean checkout of da95498 with an empty build folder, then ``make
+views`` in the same checkout. Its sign-off run ``signoff-5`` ran ``signoff run
+signoff/crop.toml --record`` on the final database ``final-5``, in both modes (``func``
+and ``shift``) at SS, TT and FF, with parasitics extracted by the sign-off command itself.
+Its verdict was::
 
    SIGNOFF PASS crop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-How the database was built: ``make signoff`` started from a clean checkout of 281cd0f
-with an empty build folder and ran every stage to detailed routing. The ECO stage then
-failed on setup at SS after extraction (-7.7 ps on one path), which the stage could not
-mend, and it was mended in the flow in four commits, up to e2e62db. Each time ``make
-signoff`` ran again in the same checkout at the new commit and rebuilt the ECO stage and
-everything after it; the earlier stages' inputs were unchanged, so their databases stood
-(the record of the closure gives each run). The signed-off database is what ``make
-signoff`` builds from e2e62db, but one ``make signoff`` from a clean checkout of e2e62db
-has not been run.
+Every database of the release run, from placement to the routed and the ECO's, equals
+the one of the run before it (``signoff-4``), whose stages up to detailed routing ran
+from a clean checkout of 281cd0f and whose ECO stage onwards ran again in that checkout
+at e2e62db after the ECO stage was mended (the record of the closure gives each run).
+The flow's inputs are the same at e2e62db and da95498.
 
 The figures of that run, as the sign-off command printed them:
 
@@ -80,7 +78,7 @@ Open items
 ----------
 
 Every item that is not met stands in ``signoff/pending`` with its figure and cause. The
-sign-off command still runs and prints each one. At release the list is empty: the last item, the ``clk`` port registers against the mean, passed in ``final-4`` on the second attempt (delay buffers for early port registers, ``cts-13``).
+sign-off command still runs and prints each one. At release the list is empty: the last item, the ``clk`` port registers against the mean, passed first in ``final-4`` on the second attempt (delay buffers for early port registers, ``cts-13``).
 
 Known and left as they are:
 
@@ -138,8 +136,8 @@ You can show that the view check stops on a bad view with ``make check-views-fau
 swapped) and ``make check-budget-fault`` (one setup arc too slow for its budget). Each
 works on a copy of the views under ``build/faults/views`` and ends with a PASS line.
 
-The hand-off views of 1.0 were built by ``make views`` on ``final-4`` in the checkout of
-the release run (e2e62db), and the check printed:
+The hand-off views of 1.0 were built by ``make views`` on ``final-5`` in the checkout of
+the release run (da95498), and the check printed:
 
 .. code-block:: text
 

@@ -377,3 +377,47 @@ Worst clock-pin slew at TT             36.2 ps             37.4 ps
 =====================================  ==================  ==================
 
 ``signoff/pending`` is empty.
+
+One ``make signoff`` from a clean checkout
+------------------------------------------
+
+The record above built the signed-off database in two parts. The release run was
+therefore repeated as one ``make signoff`` from a clean checkout of da95498 (the flow of
+e2e62db, with the documents and records of ``signoff-4``) with an empty build folder,
+then ``make views`` in the same checkout. Every database came out as in the run before:
+
+==================  ==================  ============================================
+Stage               Run                 Against the run before
+==================  ==================  ============================================
+Placement           ``place-9``         ``3_place.odb`` identical to ``place-8``
+Clock tree          ``cts-15``          ``4_cts.odb`` identical to ``cts-14``
+Global route        ``grt-9``           the figures of ``grt-8`` (setup +5.3 ps, hold 16.3 / 5.0 ps)
+Detailed route      ``route-7``         ``5_route.odb`` identical to ``route-6``, the same violation counts each pass
+ECO                 ``eco-7``           ``5_eco.odb`` identical to ``eco-6``, the same 6 + 34 swaps
+Final               ``final-5``         ``6_final.odb`` and netlist identical to ``final-4``; GDS and SPEF the same apart from their time stamps
+==================  ==================  ============================================
+
+Detailed routing took 2 h 02 min on 12 threads this time, against 1 h 46 min in
+``route-6``, for the same result. ``signoff-5`` ran the sign-off command on ``final-5``::
+
+    PASS  slack        36 of 36 items passed, 249 s
+    PASS  routing      6 of 6 items passed, 964 s
+    PASS  drc          3 of 3 items passed, 1046 s
+    figures: ... power_mw=58.67 period_ns=1.111 setup_slack_ns=0.004931 hold_slack_ns=0.002539 ...
+    SIGNOFF PASS crop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of ``signoff-4``, and ``--record`` wrote the same 15 figures to
+``runs/signoff.csv``. The project's own checks on ``final-5`` (``make own-checks``, run
+by ``make signoff``) passed with the figures of ``final-4``::
+
+    SCAN PASS: 23474 bits checked on 8 chains
+    clock_report: slow port clk       1116    320.3    336.4    360.5    340.8    -20.5
+    clock_report: slow mean clk 347.5 aclk 352.2 difference 4.6 ps
+    clock_report: typical slew worst 37.4 ps at u_axi_regs.g_state[3].constant[20]$_SDFFE_PP0P_/CLK, 0 of 7295 clock pins over 50 ps
+    clock_report: PASS, aclk within 30.0 ps of clk and port registers within 30.0 ps of the mean at SS and FF, clock-pin slew within 60.0 ps at TT
+    vt_share: PASS, SLVT 0.8% of the cells, at most 25%
+    xprop: PASS
+    own-checks: PASS
+
+``make views`` in the same checkout then built the eight views, and ``check_views.py``
+passed with the lines given in the release note. ``signoff/pending`` stays empty.

@@ -39,8 +39,15 @@ grt-8,global route and repair,5.3,0.0,5.0,0,,7431,release run; same figures as g
 route-6,detailed route,,,,,0,,release run from grt-8 on 12 threads; 18224 violations then 2947 2387 89 4 4 and 0; 1 h 46 min; peak 23.8 GB
 eco-2,ECO on the routed database,-7.7,,2.9,,,,stopped: extracted before setup at SS -7.7 ps (one path from u_pointer_map's macro to u_split.heavy_hold) and hold at FF -3.6 ps; the stage had no setup repair
 eco-3,ECO on the routed database,-7.7,,,,,,stopped: the new setup step read each path's pins in the wrong direction and found no cell to swap
-eco-4,ECO on the routed database,4.9,,2.9,,,,stopped: 6 cells made faster mended setup at SS (-7.7 to +4.9 ps); hold swaps stopped at 2.9 ps at FF under the 3 ps margin, and the buffering's incremental detailed route rerouted around the whole design (70% of its first pass after 26 min)
+eco-4,ECO on the routed database,4.9,,2.9,,,,stopped: 6 cells made faster mended setup at SS (-7.7 to +4.9 ps); hold swaps stopped at 2.9 ps at FF under the 3 ps margin; and the buffering's incremental detailed route rerouted around the whole design (70% of its first pass after 26 min)
 eco-5,ECO on the routed database,4.9,,2.9,,,,stopped: hold swaps asked for 40 then 20 then 15 ps of setup slack and found no cell on the last two paths at FF (2.9 ps); buffering below the 3 ps margin began the whole-design reroute again
 eco-6,ECO on the routed database,4.9,0.0,2.5,,,,release run at e2e62db: extracted before setup at SS -7.7 ps and hold at FF -3.6 ps; 6 cells made faster for setup and 34 slower for hold; no cell added; every wire kept (compare_wires PASS); router check 697 before and after
 final-4,extraction at SS and FF,4.9,0.0,2.5,,,7431,flow's own report on eco-6's database; SLVT 434 (0.8%)
 signoff-4,sign-off run of final-4,4.9,0.0,2.5,,0,7432,release run: SIGNOFF PASS (28 passed) in both modes at SS TT and FF; runs/signoff.csv recorded; own checks PASS (clock report: clk port registers worst -20.5 ps at SS); views PASS
+place-9,detailed placement,-24.1,-445.7,,,,6830,release run from a clean checkout of da95498 with an empty build folder; database identical to place-8
+cts-15,clock tree and repair,5.3,0.0,4.9,,,7390,release run; database identical to cts-14
+grt-9,global route and repair,5.3,0.0,5.0,0,,7431,release run; same figures as grt-8
+route-7,detailed route,,,,,0,,release run from grt-9 on 12 threads; 18224 violations then the passes of route-6 to 0; 2 h 02 min; database identical to route-6
+eco-7,ECO on the routed database,4.9,0.0,2.5,,,,release run: the swaps of eco-6 (6 faster for setup and 34 slower for hold); no cell added; every wire kept (compare_wires PASS); database identical to eco-6
+final-5,extraction at SS and FF,4.9,0.0,2.5,,,7431,flow's own report on eco-7's database; database and netlist identical to final-4; GDS and SPEF differ only in time stamps
+signoff-5,sign-off run of final-5,4.9,0.0,2.5,,0,7432,release run (one make signoff from a clean checkout of da95498): SIGNOFF PASS (28 passed) in both modes at SS TT and FF; runs/signoff.csv recorded with the same 15 figures; own checks PASS with the figures of final-4; views PASS

@@ -6,18 +6,17 @@ fragments per pixel, in nine 256x64 SRAM macros, and blends each shaded quad onc
 stored fragment in four blend lanes. It is closed flat, as the level `crop`, on ASAP7 at
 900 MHz at the SS corner (0.63 V, 100 C).
 
-![crop after routing (final-4)](runs/crop_route.png)
+![crop after routing (final-5)](runs/crop_route.png)
 
-The design is **signed off**. `signoff-4`, the release run, ended `SIGNOFF PASS crop: 28
+The design is **signed off**. `signoff-5`, the release run, ended `SIGNOFF PASS crop: 28
 passed` in both modes (`func` and `shift`) at SS, TT and FF, and the project's own checks
 (scan shift simulation, clock report, SLVT share, four-state check) pass on the same
-database, `final-4`; `signoff/pending` is empty. The database is what `make signoff`
-builds from commit e2e62db: the run started as `make signoff` from a clean checkout of
-281cd0f with an empty build folder, and when the ECO stage failed on setup at SS after
-extraction it was mended in the flow and `make signoff` was run again in that checkout,
-rebuilding the ECO stage and what follows (`runs/closure.rst`, Release run). One `make
-signoff` from a clean checkout of e2e62db itself has not been run. The flow splits slow
-clock leaves, re-taps clock gates and delays early port registers behind clock buffers of
+database, `final-5`; `signoff/pending` is empty. The release run was one `make signoff`
+from a clean checkout of da95498 with an empty build folder, then `make views` in the
+same checkout. Every database it built, from placement to the routed and the ECO's,
+equals the one of the run before (`signoff-4`, built in two parts at 281cd0f and
+e2e62db), and every figure is the same (`runs/closure.rst`, One make signoff from a clean
+checkout). The flow splits slow clock leaves, re-taps clock gates and delays early port registers behind clock buffers of
 their own; global routing repairs with a 20 ps hold margin at the macros and 20% slew
 margin; and an ECO stage on the routed database mends the last setup and hold misses by
 threshold-voltage swaps that keep every wire (`runs/closure.rst`, `runs/eco.rst`).
@@ -27,28 +26,28 @@ a review finding.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.9 ps, extracted | `signoff-4` |
-| Hold at SS and FF | no negative slack | +2.5 ps at FF, +18.4 ps at SS (`eco-6`: 6 cells made faster for setup, 34 slower for hold) | `signoff-4` |
-| AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-4` |
-| `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-4` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over, both modes | `signoff-4` |
-| Clock-pin slew | 60 ps at TT | worst 37.4 ps at TT, 41.9 ps at SS, extracted | `signoff-4`, `make clock-report` on `final-4` |
-| Port registers against the mean | 30 ps | 0 of 1,116 `clk` port registers over 30 ps: worst -20.5 ps at SS, +17.8 ps at FF; `aclk` +20.7 ps | `make clock-report` on `final-4` |
-| `aclk` tree against `clk` tree | built to its insertion | means 352.2 / 347.5 ps at SS, 211.0 / 217.8 ps at FF | `make clock-report` on `final-4` |
-| Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `signoff-4`, run `test=workload` |
-| Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `signoff-4`, run `test=workload` |
-| Cells | 50,000 estimated, 100,000 at most | 48,366 synthesized, 53,622 routed | `signoff-4` |
-| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-4` |
-| Starting utilization | 52% | 51.9% | `place-8` |
-| DRC, LVS, antennas, routing | clean | clean (0 DRC after detailed routing, no antenna violation) | `route-6`, `signoff-4` |
-| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS | `signoff-4` |
-| Power | workload run | 58.7 mW | `signoff-4` |
-| SLVT share | 25% of cells at most | 0.8% | `make vt-share` on `final-4` |
-| Scan | 8 chains, no chain across clocks | 7 x 913 on `clk`, 895 on `aclk`; shift simulation 23,474 bits, 0 misses | `make scan-sim` on `final-4` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff-4` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff-4` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | built and checked (`check_views.py` PASS, pin order, port budgets and both modes' SDC included) | `make views` on `final-4` |
-| Run record | `runs/signoff.csv` | written with `--record` (15 figures) | `signoff-4` |
+| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.9 ps, extracted | `signoff-5` |
+| Hold at SS and FF | no negative slack | +2.5 ps at FF, +18.4 ps at SS (`eco-7`: 6 cells made faster for setup, 34 slower for hold) | `signoff-5` |
+| AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-5` |
+| `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-5` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over, both modes | `signoff-5` |
+| Clock-pin slew | 60 ps at TT | worst 37.4 ps at TT, 41.9 ps at SS, extracted | `signoff-5`, `make clock-report` on `final-5` |
+| Port registers against the mean | 30 ps | 0 of 1,116 `clk` port registers over 30 ps: worst -20.5 ps at SS, +17.8 ps at FF; `aclk` +20.7 ps | `make clock-report` on `final-5` |
+| `aclk` tree against `clk` tree | built to its insertion | means 352.2 / 347.5 ps at SS, 211.0 / 217.8 ps at FF | `make clock-report` on `final-5` |
+| Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `signoff-5`, run `test=workload` |
+| Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `signoff-5`, run `test=workload` |
+| Cells | 50,000 estimated, 100,000 at most | 48,366 synthesized, 53,622 routed | `signoff-5` |
+| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-5` |
+| Starting utilization | 52% | 51.9% | `place-9` |
+| DRC, LVS, antennas, routing | clean | clean (0 DRC after detailed routing, no antenna violation) | `route-7`, `signoff-5` |
+| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS | `signoff-5` |
+| Power | workload run | 58.7 mW | `signoff-5` |
+| SLVT share | 25% of cells at most | 0.8% | `make vt-share` on `final-5` |
+| Scan | 8 chains, no chain across clocks | 7 x 913 on `clk`, 895 on `aclk`; shift simulation 23,474 bits, 0 misses | `make scan-sim` on `final-5` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff-5` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff-5` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | built and checked (`check_views.py` PASS, pin order, port budgets and both modes' SDC included) | `make views` on `final-5` |
+| Run record | `runs/signoff.csv` | written with `--record` (15 figures) | `signoff-5` |
 
 ## Running it
 
