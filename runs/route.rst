@@ -237,3 +237,58 @@ stands as the result of the flow.
 The first two tries of this script crashed OpenSTA (a swap, and then a slack query,
 invalidated the paths still being read), and the third found only part of the cells,
 since odb's name lookup missed names with brackets.
+
+The router's markers
+--------------------
+
+The router's own check (``drt::check_drc``) reads 697 markers on ``route-7``'s routed
+database, while the detailed route's last pass ended with none::
+
+    [INFO DRT-0195] Start 6th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The check was run on the databases that each step after that pass writes, one session a
+database (about 8 minutes and up to 36 GB each, so never two at once):
+
+============================================  =======  ==========================
+Database                                      Markers  Step that wrote it
+============================================  =======  ==========================
+``5_2_route.odb``                             697      detailed route, before fill
+``5_3_fillcell.odb`` (``5_route.odb``)        697      fill
+``5_eco.odb``                                 697      ECO stage (``eco-7``)
+============================================  =======  ==========================
+
+The three lists hold the same markers: 478 ``Lef58EolKeepOut``, 104 metal spacing, 50
+end-of-line spacing, 42 corner spacing and 23 minimum width, on M2 (347), M3 (245), M4
+(48), M5 (47), M6 (8) and M1 (2). So no step after the router adds them. They are in
+the database as the router wrote it, and the router's passes, which check the wires
+of each region they route, did not report them.
+
+Read against the layout, they are small features where a net's via enclosures meet its
+own wire, and a few corners between two nets:
+
+- Markers 0, 104 and 154 (metal spacing, end-of-line spacing, end-of-line keep-out) all
+  mark one 18 x 8 nm box on M3 of ``net6092`` at (7.992, 45.455) um. Two stacked
+  ``VIA23`` of the net sit 36 nm apart on one M3 wire, and their 28 nm enclosures
+  leave an 8 nm notch, 5 nm deep, in the 18 nm wire between them.
+- Marker 1 (metal spacing on M2, ``_06676_`` at 7.295 um, 39.870 um) is the same kind
+  of notch between the M2 enclosures of a ``VIA12`` and a ``VIA23`` of one net, 8 nm
+  apart and 2 nm deep.
+- Marker 655 (corner spacing on M3) is the one kind between two nets: the ``VIA23``
+  enclosures of ``_41266_`` and ``_43987_`` face each other corner to corner, 8 nm apart
+  in x and in y, against the 20 nm of the LEF's ``LEF58_CORNERSPACING``.
+- Marker 632 (minimum width on M3, ``_40731_``) marks an 18 x 9 nm piece of M3 at the
+  enclosure of a ``VIA34``, where the net's M3 wire ends.
+
+These are rules of the technology LEF (``LEF58_EOLKEEPOUT``, ``LEF58_SPACING``
+end-of-line, ``LEF58_CORNERSPACING``). The kit's sign-off deck, which holds the layout
+rules (M2.S.1 to M2.S.6 and M3.S.6 among them), finds none of these shapes in any
+sign-off run (``signoff-3`` to ``signoff-5``), so they are not listed as errors in
+``signoff/pending``.
+
+A detailed route started on a routed database visits every region of the block in its
+first pass, whatever changed (``eco-4`` stopped at 70% of that pass after 26 minutes),
+and may rip up and reroute any net there. The release 1.1 ECO therefore routes its nets
+with every other net held as fixed special wiring (ECO record, Release 1.1), and the
+router's check is run on 1.0's and 1.1's databases to show that the count does not
+grow.
