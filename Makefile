@@ -204,17 +204,42 @@ early: $(RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb
 
 # The README's test command
-ci: model-check xprop bench mutants ci-flow early
+# The function checks and the flow run side by side. Of release 1.0's frozen
+# sources, CI checks that they are unchanged, runs their bench, and builds
+# the flow through global placement; coverage and mutants run on the patched
+# copy of release 1.1, which holds every 1.0 module.
+CI_LOG = build/ci
+
+.PHONY: ci-function ci-layout
+
+ci:
+	@mkdir -p $(CI_LOG) && rm -f $(CI_LOG)/function.status
+	@echo "ci: function checks in the background, log in $(CI_LOG)/function.log"
+	@$(MAKE) --no-print-directory ci-function > $(CI_LOG)/function.log 2>&1; echo $$? > $(CI_LOG)/function.status &
+	@layout=0; $(MAKE) --no-print-directory ci-layout || layout=1; \
+	while [ ! -f $(CI_LOG)/function.status ]; do sleep 5; done; \
+	function=$$(cat $(CI_LOG)/function.status); rm -f $(CI_LOG)/function.status; \
+	cat $(CI_LOG)/function.log; \
+	if [ "$$layout" != 0 ] || [ "$$function" != 0 ]; then \
+	  echo "ci: FAIL (flow $$layout, function checks $$function)"; exit 1; fi; \
+	echo "ci: PASS"
+
+ci-function: check-frozen model-check xprop bench eco1-function
+
+ci-layout: ci-flow early
 
 # Project checks beside the sign-off command
 include scripts/own_checks.mk
 include scripts/views.mk
 include scripts/eco.mk
 include scripts/correlate.mk
+include scripts/eco1.mk
 
 # Every stage to GDS, the sign-off command on it, with its figures written to
-# runs/signoff.csv, and the project's own checks
+# runs/signoff.csv, and the project's own checks, then the same for release
+# 1.1's ECO on that database
 .PHONY: signoff
 signoff: final
-	$(SIGNOFF) --record
+	$(SIGNOFF) --release --record
 	$(MAKE) own-checks DATABASE=$(RESULTS)/6_final.odb
+	$(MAKE) eco1-signoff

@@ -1,11 +1,14 @@
 # Hand-off views for chip integration
 
 VIEWS = $(BUILD)/views
+
+# The final database that the views come from
+VIEW_RESULTS = $(RESULTS)
 VIEW_FILES = $(addprefix $(VIEWS)/crop,.gds .lef _slow.lib _fast.lib .v .spef .sdc _shift.sdc)
-VIEW_INPUTS = $(RESULTS)/6_final.gds flow/views.tcl constraints/crop_func.sdc
+VIEW_INPUTS = $(VIEW_RESULTS)/6_final.gds flow/views.tcl constraints/crop_func.sdc
 VIEW_SESSION = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-  CROP_VIEWS_ODB=$(CURDIR)/$(RESULTS)/6_final.odb \
-  CROP_VIEWS_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+  CROP_VIEWS_ODB=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb \
+  CROP_VIEWS_SPEF=$(CURDIR)/$(VIEW_RESULTS)/6_final.spef \
   CROP_VIEWS_DIR=$(CURDIR)/$(VIEWS)
 
 .PHONY: views check-views
@@ -17,17 +20,17 @@ check-views:
 	python3 scripts/check_views.py $(VIEWS)
 
 # Layout, netlist and parasitics as the final stage wrote them
-$(VIEWS)/crop.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/crop.gds: $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/crop.v: $(RESULTS)/6_final.gds
+$(VIEWS)/crop.v: $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $@
+	cp $(VIEW_RESULTS)/6_final.v $@
 
-$(VIEWS)/crop.spef: $(RESULTS)/6_final.gds
+$(VIEWS)/crop.spef: $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.spef $@
+	cp $(VIEW_RESULTS)/6_final.spef $@
 
 # Functional and scan shift constraints as committed
 $(VIEWS)/crop.sdc: constraints/crop_func.sdc
