@@ -240,6 +240,6 @@ include scripts/eco1.mk
 # 1.1's ECO on that database
 .PHONY: signoff
 signoff: final
-	$(SIGNOFF) --release --record
+	$(SIGNOFF) --record
 	$(MAKE) own-checks DATABASE=$(RESULTS)/6_final.odb
 	$(MAKE) eco1-signoff

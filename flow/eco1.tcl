@@ -7,6 +7,7 @@ set results $::env(RESULTS_DIR)
 set step $::env(CROP_ECO1_STEP)
 set changed_file $results/eco1_nets.txt
 set removed_file $results/eco1_fillers.txt
+set locked_file $results/eco1_locked.txt
 
 # Return the lines of a file.
 proc read_lines {path} {
@@ -320,6 +321,15 @@ if {$step eq "edit"} {
   }
   write_lines $changed_file $changed
   write_lines $removed_file $removed
+
+  # Note the locked cells, since DEF writes them as FIXED and reads them back as FIRM
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      lappend locked [$inst getName]
+    }
+  }
+  write_lines $locked_file $locked
   puts "eco1: [llength $added] cells added, [llength $removed] fill cells removed,\
     [llength $changed] nets to route"
   write_def $results/eco1_edit.def
@@ -338,73 +348,151 @@ if {$step eq "route"} {
   }
   read_def $results/eco1_edit.def
   set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach name [read_lines $locked_file] {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
   set changed {}
   foreach name [read_lines $changed_file] {
     dict set changed $name 1
   }
-
-  # Hold every other net as special wiring, and keep its wire aside
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
-  set held {}
-  set shapes 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $changed [$net getName]] || [$net isSpecial]} {
-      continue
-    }
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    set special [odb::dbSWire_create $net ROUTED]
-    set paths [odb::new_dbWirePathItr]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          if {[$shape getTechVia] ne "NULL"} {
-            odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+
+  # Hold every other net as special wiring, and keep its wire aside.
+  proc hold_nets {} {
+    global block changed path path_shape
+    set held {}
+    set shapes 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [dict exists $changed [$net getName]] || [$net isSpecial]} {
+        continue
+      }
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      set special [odb::dbSWire_create $net ROUTED]
+      set paths [odb::new_dbWirePathItr]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            if {[$shape getTechVia] ne "NULL"} {
+              odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+            } else {
+              odb::dbSBox_create $special [$shape getVia] $x $y NONE
+            }
           } else {
-            odb::dbSBox_create $special [$shape getVia] $x $y NONE
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+              [$shape xMax] [$shape yMax] NONE
           }
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
+          incr shapes
         }
-        incr shapes
+      }
+      odb::delete_dbWirePathItr $paths
+      odb::dbWire_destroy $wire
+      $net setSpecial
+      lappend held [list $net $copy $special]
+    }
+    puts "eco1: [llength $held] nets held as $shapes special shapes, [dict size $changed] nets to route"
+    return $held
+  }
+
+  # Put the held wires back.
+  proc release_nets {held} {
+    foreach entry $held {
+      lassign $entry net copy special
+      odb::dbSWire_destroy $special
+      $net clearSpecial
+      $copy attach $net
+    }
+  }
+
+  # Return the router's markers between a changed net and another net, as
+  # {type layer box nets}. A marker within one net is of the kind that 1.0's
+  # database holds hundreds of (Routing runs, The router's markers).
+  proc changed_markers {report} {
+    global changed
+    drt::check_drc -output_file $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set markers {}
+    foreach {-> type sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      set nets {}
+      if {[llength $sources] < 2} {
+        continue
+      }
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && [dict exists $changed [string map {\\ {}} $name]]} {
+          lappend nets [string map {\\ {}} $name]
+        }
+      }
+      if {$nets ne ""} {
+        lappend markers [list $type $layer [list $x1 $y1 $x2 $y2] $nets]
       }
     }
-    odb::delete_dbWirePathItr $paths
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    lappend held [list $net $copy $special]
+    return $markers
   }
-  puts "eco1: [llength $held] nets held as $shapes special shapes, [dict size $changed] nets to route"
 
   if {[env_var_exists_and_non_empty CROP_ECO1_DRY]} {
+    hold_nets
     exit
   }
 
-  # Route the changed nets
+  # Route the changed nets, and route again around what the router's check finds
+  # The detailed router does not check its corner spacing rule against special
+  # wiring, so its own check runs on the whole design with the wires put back.
+  # Each marker on a changed net becomes an obstruction, 40 nm wider all round,
+  # and that net is routed again.
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -allow_congestion -verbose
   set drc_report $::env(REPORTS_DIR)/6_0_eco1_route_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
-  set stream [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-
-  # Put the held wires back
-  foreach entry $held {
-    lassign $entry net copy special
-    odb::dbSWire_destroy $special
-    $net clearSpecial
-    $copy attach $net
+  set obstructions {}
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set held [hold_nets]
+    global_route -allow_congestion -verbose
+    detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    release_nets $held
+    if {$violations > 0} {
+      write_db $results/eco1_route_failed.odb
+      error "eco1: $violations violations left by the detailed route, see $drc_report"
+    }
+    set markers [changed_markers $::env(REPORTS_DIR)/6_0_eco1_check_$attempt.rpt]
+    puts "eco1: route $attempt, [llength $markers] markers of the router's check on the changed nets"
+    if {[llength $markers] == 0} {
+      break
+    }
+    if {$attempt == 4} {
+      write_db $results/eco1_route_failed.odb
+      error "eco1: [llength $markers] markers on the changed nets after $attempt routes"
+    }
+    set again {}
+    foreach marker $markers {
+      lassign $marker type layer box nets
+      lassign $box x1 y1 x2 y2
+      puts "eco1: $type on $layer at ($x1, $y1) um, [join $nets {, }]"
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round($x1 * 1000) - 40}] [expr {round($y1 * 1000) - 40}] \
+        [expr {round($x2 * 1000) + 40}] [expr {round($y2 * 1000) + 40}]]
+      foreach name $nets {
+        dict set again $name 1
+      }
+    }
+    dict for {name -} $again {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
-  if {$violations > 0} {
-    write_db $results/eco1_route_failed.odb
-    error "eco1: $violations violations left by the detailed route, see $drc_report"
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
   }
   write_db $results/eco1_route.odb
   exit
@@ -426,5 +514,25 @@ if {$step eq "markers"} {
   }
   puts "eco1: $count markers in the router's check of [file tail $::env(CROP_ECO1_ODB)]: $types"
   write_lines $report.count [list $count]
+
+  # Count the markers between a changed net and another net
+  set changed {}
+  foreach name [read_lines $changed_file] {
+    dict set changed $name 1
+  }
+  set between 0
+  foreach {-> sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+    if {[llength $sources] < 2} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $changed [string map {\\ {}} $name]]} {
+        incr between
+        break
+      }
+    }
+  }
+  puts "eco1: $between of them between a net of the ECO and another net"
+  write_lines $report.between [list $between]
   exit
 }

@@ -66,8 +66,14 @@ $(ECO1_RESULTS)/eco1_edit.def: $(ECO1_RESULTS)/eco1_points.tcl
 $(ECO1_RESULTS)/eco1_route.odb: $(ECO1_RESULTS)/eco1_edit.def
 	$(ECO1_SESSION) NUM_CORES=$(BACKEND_CORES) CROP_ECO1_STEP=route RUN_LOG_NAME_STEM=6_0_eco1_route run
 
-# Final: extraction, reports and GDS in the ECO's own variant
-eco1: $(ECO1_RESULTS)/6_final.gds
+# Final: extraction, reports and GDS in the ECO's own variant, and a picture
+eco1: $(ECO1_RESULTS)/6_final.gds $(BUILD)/crop_eco1_route.png
+
+$(BUILD)/crop_eco1_route.png: $(ECO1_RESULTS)/6_final.gds flow/save_image.tcl
+	$(ORFS_ECO1) NUM_CORES=$(BACKEND_CORES) DESIGN_CONFIG=$(CURDIR)/flow/final.mk \
+	  RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=save_image_route \
+	  CROP_IMAGE_ODB=$(CURDIR)/$(ECO1_RESULTS)/6_final.odb CROP_IMAGE=$(CURDIR)/$@ CROP_IMAGE_ROUTED=1 \
+	  CROP_IMAGE_RESOLUTION=0.2 run
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/eco1_route.odb
 	cp $< $(ECO1_RESULTS)/6_1_fill.odb
@@ -105,8 +111,9 @@ ECO1_MARKERS = $(ECO1_SESSION) CROP_ECO1_STEP=markers LOG_DIR=$(CURDIR)/$(ECO1_C
 
 eco1-markers: $(ECO1_CHECKS)/markers_1.0.rpt.count $(ECO1_CHECKS)/markers_1.1.rpt.count
 	@before=$$(cat $(ECO1_CHECKS)/markers_1.0.rpt.count); after=$$(cat $(ECO1_CHECKS)/markers_1.1.rpt.count); \
-	if [ "$$after" -gt "$$before" ]; then echo "eco1-markers: FAIL, $$after markers, $$before on 1.0"; exit 1; fi; \
-	echo "eco1-markers: PASS, $$after markers, $$before on 1.0"
+	between=$$(cat $(ECO1_CHECKS)/markers_1.1.rpt.between); \
+	if [ "$$between" -gt 0 ]; then echo "eco1-markers: FAIL, $$between markers between an ECO net and another net"; exit 1; fi; \
+	echo "eco1-markers: PASS, none between an ECO net and another net; $$after markers in all, $$before on 1.0"
 
 $(ECO1_CHECKS)/markers_1.0.rpt.count: $(ECO1_BASE)/6_final.gds
 	@mkdir -p $(ECO1_CHECKS)
@@ -125,7 +132,7 @@ SIGNOFF_ECO1 = signoff run signoff/crop_eco1.toml
 .PHONY: eco1-signoff eco1-own-checks eco1-function
 
 eco1-signoff: eco1 eco1-report eco1-markers
-	$(SIGNOFF_ECO1) --release --record
+	$(SIGNOFF_ECO1) --record
 	$(MAKE) eco1-own-checks
 
 eco1-own-checks: $(ECO1_RESULTS)/6_final.gds
