@@ -215,7 +215,7 @@ CI_LOG = build/ci
 ci:
 	@mkdir -p $(CI_LOG) && rm -f $(CI_LOG)/function.status
 	@echo "ci: function checks in the background, log in $(CI_LOG)/function.log"
-	@$(MAKE) --no-print-directory ci-function > $(CI_LOG)/function.log 2>&1; echo $$? > $(CI_LOG)/function.status &
+	@( $(MAKE) --no-print-directory ci-function > $(CI_LOG)/function.log 2>&1; echo $$? > $(CI_LOG)/function.status ) &
 	@layout=0; $(MAKE) --no-print-directory ci-layout || layout=1; \
 	while [ ! -f $(CI_LOG)/function.status ]; do sleep 5; done; \
 	function=$$(cat $(CI_LOG)/function.status); rm -f $(CI_LOG)/function.status; \
