@@ -154,3 +154,72 @@ plan as fixed in Angelfish-CROP plan.
        25 ps and check it.
      - sign-off hold and setup in both modes (``constraints/crop_func.sdc``,
        ``constraints/crop_shift.sdc``)
+
+Release 1.1 change
+------------------
+
+The first functional change after release 1.0, which makes a pointer field with a
+reserved bit set illegal (Angelfish-CROP interface, Load checks and repair), was made as
+an ECO on 1.0's signed-off database. Its plan was reviewed once before
+work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Every earlier rerouting ECO on this block had the detailed router's first pass
+       revisit the whole block, about 45 minutes even on an unchanged database, and the
+       wire comparison had passed only for swaps that ran no router. The router's check
+       reads 697 markers on the routed database, and the router reroutes untouched nets
+       around what it finds.
+     - high
+     - The markers' source was found before the ECO routed anything (they are in the
+       database as the router wrote it). The ECO routes the changed nets in a session in
+       which every other net is held as special wiring, so that the router can't
+       revisit it, and puts the held wires back. Open: the router does not apply its
+       corner rules against special wiring, so 30 corner and end-of-line markers
+       remain between new and held wires (``signoff/pending``).
+     - Release 1.1 ECO record: nets rerouted (``frozen``, 72), ``compare_wires`` on
+       every other net (PASS), the router's check before and after (``make
+       eco1-markers``, which fails on the 30)
+   * - E2
+     - The bench reads ``tests/cases/`` from the project root, so a patched pointer run
+       would compare 1.1's RTL with 1.0's expected flush and fail, and writing 1.1's case
+       there would overwrite 1.0's. The model's self-check asserts the 1.0 rule, and the
+       bench allows 12 runs where 1.0 has 11.
+     - high
+     - The patched testbench reads its cases from the patched copy under ``build/eco1``,
+       where only the generator is copied and every case is written anew. The model's
+       self-check is in the patch. The new cases form one run, ``test=reserved``.
+     - ``crop-eco1`` bench, coverage and mutants in CI (``make eco1-function``)
+   * - E3
+     - The command resolves design.json's paths from the project root, so a copy under
+       ``build/`` would still name 1.0's RTL and bench, and ``rtl`` would fail on the
+       load's registers.
+     - high
+     - The ECO's configuration names ``eco/design.json``, whose RTL, bench, cases and
+       model are the patched copy's, and ``files.synth`` is the synthesis of the patched
+       RTL.
+     - ``rtl`` and ``equiv`` of the ``crop-eco1`` sign-off run
+   * - E4
+     - Finishing the ECO in the base variant overwrites ``6_final.odb`` and
+       ``6_final.gds``, which 1.0's sign-off and views read and ``[frozen]`` names as its
+       start, so the frozen check would compare the layout with itself.
+     - medium
+     - The ECO reads 1.0's ``6_final.odb`` and writes only into its own flow variant,
+       ``eco1``, through extraction, reports and GDS.
+     - ``make signoff`` signs off 1.0 and the ECO from one checkout, and ``make views``
+       builds both releases' views
+   * - E5
+     - A patch that loses coverage, or lets a mutant in the new field check survive,
+       would be found only by ``make signoff``.
+     - medium
+     - CI runs ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on the
+       ECO's configuration, and the patched model's self-check.
+     - CI (``make ci``)

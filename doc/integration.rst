@@ -127,8 +127,12 @@ and the 3 mW a macro, so power and drop are estimates.
 Views
 -----
 
-``make views`` builds the hand-off views from the final database into
-``build/crop/views`` and checks them (``scripts/check_views.py``).
+``make views`` builds the hand-off views of release 1.1 from the ECO's final database
+into ``build/crop/views_1.1``, and those of release 1.0 from 1.0's final database into
+``build/crop/views``, and checks both (``scripts/check_views.py``). Release 1.1 keeps
+1.0's outline, pins and clock tree, so its abstract's pins equal 1.0's
+(``scripts/compare_lef_pins.py``), and the chip can take 1.1's views in place of 1.0's.
+Use release 1.1.
 
 ==================  ==============================================================
 View                Content

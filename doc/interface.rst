@@ -125,11 +125,11 @@ p, in bits 16p+15:16p:
    * - 10:8
      - Fragment count.
    * - 15:11
-     - Reserved, stored as zero.
+     - Reserved, zero in every legal field.
 
-A pixel field is legal when its count is 1 to 4, every sample's index is below the
-count, and every index below the count is used by at least one sample. Fragment slots at
-or above the count are unused and hold zero.
+A pixel field is legal when its reserved bits are zero, its count is 1 to 4, every
+sample's index is below the count, and every index below the count is used by at least
+one sample. Fragment slots at or above the count are unused and hold zero.
 
 A tile is in canonical form when every pixel field is legal, every reserved bit is zero
 and every unused slot is zero. The unit only ever stores a tile in canonical form, so a
@@ -139,10 +139,14 @@ Load checks and repair
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The load checks every pixel field of every pointer word. An illegal field is replaced by
-count 1 with every index 0, and ``POINTER_ERROR`` is set in ``ERROR``. The load then
-stores the field's reserved bits as zero, and for each pixel stores the fragment colors
-of slots below the (possibly repaired) count as given and writes zero into every other
-slot. A legal field with nonzero reserved bits is not an error.
+count 1 with every index 0, and ``POINTER_ERROR`` is set in ``ERROR``. For each pixel
+the load then stores the fragment colors of slots below the (possibly repaired) count as
+given and writes zero into every other slot.
+
+A field with any of bits 15:11 set is illegal from release 1.1 on, because a later
+revision of the tile format uses those bits and such a tile must not be taken silently.
+Release 1.0 took a field whose bits 10:0 were legal as legal whatever its reserved bits
+held, stored those bits as zero and did not set ``POINTER_ERROR``.
 
 Blending a quad
 ---------------

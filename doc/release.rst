@@ -1,14 +1,108 @@
-Angelfish-CROP 1.0 release note
-===============================
+Angelfish-CROP release note
+===========================
 
-Angelfish-CROP 1.0 is the fragment blend and re-merge unit ``crop``, delivered as one
+Angelfish-CROP is the fragment blend and re-merge unit ``crop``, delivered as one
 hard block on ASAP7 and closed flat at 900 MHz at the SS corner (0.63 V, 100 C). It
 holds a 32x32-pixel tile at 4x MSAA in nine ``fakeram_256x64`` macros and blends in
 ``LANES`` = 4 lanes. The ports and registers are in the Angelfish-CROP interface, and
 what the chip must provide is in the Angelfish-CROP integration notes.
 
+Release 1.1 is the current release. Release 1.0 still builds from the same checkout,
+byte for byte, and 1.1 is an ECO on 1.0's database.
+
+Release 1.1
+-----------
+
+From release 1.1, a pointer field with any of bits 15:11 set is illegal: the load
+replaces it by count 1 with every index 0 and sets ``POINTER_ERROR``, as for a field
+whose count or indices are illegal. A later revision of the tile format uses those bits,
+and a tile written in it must not be taken silently. Release 1.0 took such a field as
+legal if bits 10:0 were, and stored its reserved bits as zero. Nothing else changes, and
+no register was added (Angelfish-CROP interface, Load checks and repair).
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The change is an ECO on 1.0's final database, so that 1.0's RTL, testbench and flow stay
+as released and ``make`` still rebuilds 1.0 byte for byte (``make check-frozen`` compares
+them with ``eco/frozen_1.0.sha256``). ``eco/`` holds the RTL change, the reference
+model and its self-check, the case generator and the testbench as patches that ``make
+eco1-sources`` applies to a copy in ``build/eco1``, where the twelfth bench run
+``test=reserved`` and the changed pointer case are generated. ``make eco1`` finds the
+legality net of each of the eight pointer fields in 1.0's netlist, puts an OR3 and two
+NANDs of the field's reserved bits behind it (24 cells), places them on free sites,
+routes the 72 changed nets with every other net's wires kept, and writes the flow variant
+``eco1`` through extraction, reports and GDS. Its sign-off configuration is
+``signoff/crop_eco1.toml`` (name ``crop-eco1``), with 1.0's locked limits, a
+``[frozen]`` table against 1.0's layout and the ECO's own ceilings. The run record is the
+Release 1.1 ECO record.
+
 Sign-off
---------
+~~~~~~~~
+
+Release 1.1 is **not signed off**. Its sign-off run ``signoff-eco1-2`` (``signoff run
+signoff/crop_eco1.toml --record`` with the flow of commit 01f5e2a, on ``eco1-5``) ended::
+
+   SIGNOFF FAIL crop-eco1 (not signed off): 27 passed; failed: routing, drc
+
+The 30 routing markers and 7 DRC markers are corners between the ECO's new wires and
+wires that it kept, too close by the kit's corner-spacing rules; they stand in
+``signoff/pending`` with their figures. Every other check passed, among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Result
+   * - ``frozen`` against 1.0's ``6_final.odb``
+     - ports, pins, pin order, outline, clock tree and placement kept; 24 cells added,
+       none removed, resized or moved; 72 nets rerouted
+   * - ``equiv``, ``rtl``
+     - the layout's netlist equals the patched synthesis and the patched RTL
+   * - ``bench``, ``gatesim``, ``coverage``
+     - 12 runs pass on the RTL, the synthesis and the final netlist; 100% of lines and
+       branches
+   * - Setup slack at SS
+     - +4.6 ps (1.0: +4.9 ps)
+   * - Hold slack at FF
+     - +2.1 ps (1.0: +2.5 ps)
+   * - Static IR drop, power
+     - 9.51 mV (1.36%) on VSS, 58.68 mW
+   * - Own checks (``make eco1-own-checks``)
+     - scan shift 23,474 bits with no miss, clock report, SLVT 0.8%, four-state check
+       on the patched RTL: all PASS
+
+The sign-off command refuses ``--release`` together with ``--record`` (``CI and
+releases compare figures with the record; write it in a run of your own``), so ``make
+signoff`` runs ``--record`` for both releases, and no ``--release`` run was made. One
+``make signoff`` from a clean checkout that rebuilds 1.0 and then runs the ECO has not
+been run yet; the ECO's runs used a copy of the build of 1.0's release run.
+
+Views
+~~~~~
+
+``make views`` writes 1.1's hand-off views from the ECO's database into
+``build/crop/views_1.1`` beside 1.0's, checks them as 1.0's are checked, and compares
+every pin of 1.1's abstract with 1.0's (``scripts/compare_lef_pins.py``).
+``make views`` on ``eco1-5`` printed, for 1.1:
+
+.. code-block:: text
+
+   check_views: crop.lef 231.66 x 115.83 um, 547 pins
+   check_views: crop_slow.lib port budgets at 536 ports, least margin in ps: hold 143.8 at s_axi_awvalid, output 192.8 at flush_data[49], setup 27.2 at flush_ready
+   check_views: crop_fast.lib port budgets at 536 ports, least margin in ps: hold 48.0 at s_axi_wdata[3], output 314.4 at flush_data[49], setup 200.7 at flush_ready
+   check_views: crop.spef 545 ports, 53965 nets
+   check_views: PASS, every view is there and agrees with the netlist
+   compare_lef_pins: 547 pins in build/crop/views/crop.lef, 547 in build/crop/views_1.1/crop.lef
+   compare_lef_pins: PASS, every pin's shapes and the macro size are equal
+
+These views come from a database that is not signed off.
+
+Release 1.0
+-----------
+
+Sign-off
+~~~~~~~~
 
 Release 1.0 is the flow of commit da95498; this note and the records that name the
 release run landed after it, and change no input of the flow. The release run was one
@@ -75,7 +169,7 @@ Four-state reset check         PASS
 =============================  ==========================================================
 
 Open items
-----------
+~~~~~~~~~~
 
 Every item that is not met stands in ``signoff/pending`` with its figure and cause. The
 sign-off command still runs and prints each one. At release the list is empty: the last item, the ``clk`` port registers against the mean, passed first in ``final-4`` on the second attempt (delay buffers for early port registers, ``cts-13``).
@@ -92,7 +186,7 @@ Known and left as they are:
   plan first derived; the plan says where it goes.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are built from the final database of the signed-off run and checked against
 its netlist.

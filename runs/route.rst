@@ -289,6 +289,6 @@ sign-off run (``signoff-3`` to ``signoff-5``), so they are not listed as errors 
 A detailed route started on a routed database visits every region of the block in its
 first pass, whatever changed (``eco-4`` stopped at 70% of that pass after 26 minutes),
 and may rip up and reroute any net there. The release 1.1 ECO therefore routes its nets
-with every other net held as fixed special wiring (ECO record, Release 1.1), and the
-router's check is run on 1.0's and 1.1's databases to show that the count does not
-grow.
+with every other net held as fixed special wiring (Release 1.1 ECO). Its record gives
+the router's check on 1.0's and 1.1's databases, and the ECO allows no marker between
+one of its nets and another net.

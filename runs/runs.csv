@@ -51,3 +51,13 @@ route-7,detailed route,,,,,0,,release run from grt-9 on 12 threads; 18224 violat
 eco-7,ECO on the routed database,4.9,0.0,2.5,,,,release run: the swaps of eco-6 (6 faster for setup and 34 slower for hold); no cell added; every wire kept (compare_wires PASS); database identical to eco-6
 final-5,extraction at SS and FF,4.9,0.0,2.5,,,7431,flow's own report on eco-7's database; database and netlist identical to final-4; GDS and SPEF differ only in time stamps
 signoff-5,sign-off run of final-5,4.9,0.0,2.5,,0,7432,release run (one make signoff from a clean checkout of da95498): SIGNOFF PASS (28 passed) in both modes at SS TT and FF; runs/signoff.csv recorded with the same 15 figures; own checks PASS with the figures of final-4; views PASS
+synth-eco1-1,synthesis of the patched RTL,,,,,,,"release 1.1's RTL (eco/01) with 1.0's synthesis settings: 48,411 cells against 1.0's 48,375; scripts/eco1_estimate.py: 237 cells added, 244 removed and 486 nets in the fan-in of the pointer registers"
+eco1-1,ECO on 1.0's final database,,,,,2,,"24 cells (8 OR3x1, 8 NAND3x1, 8 NAND2x1) behind the 8 legality nets; any free site; 72 nets routed with every other net held as special wiring; 2 M2 shorts left after 64 passes (28 min) where two NAND3 cells sat under other nets' M2; stopped"
+eco1-2,ECO on 1.0's final database,,,,,0,,"placement skips sites where another net's M2 crosses a signal pin; route clean after 4 passes (7 min 44 s); finish stopped at do-6_final.sdc (no 5_route.sdc), then finished; OR3 output nets named after their cells, so OpenSTA misread their SPEF nodes (STA-1652)"
+eco1-3,ECO on 1.0's final database,4.6,0.0,2.1,,0,7434,nets renamed; flow's report at SS and FF; compare_wires PASS (72 nets excepted); changed paths setup SS 300.9 -> 264.3 ps and hold FF 8.9 -> 14.2 ps; own checks PASS
+signoff-eco1-1,sign-off run of eco1-3,4.6,0.0,2.1,,8,7435,"SIGNOFF FAIL crop-eco1: 27 passed (frozen, equiv, rtl, gatesim, slack and goals among them); routing failed on 30 router-rule markers between ECO nets and held nets (corner spacing M2 3, M3 23, M4 1; end-of-line keep-out M5 3) and drc on 8 M3.S.6 in 58 of 288 windows"
+eco1-4,ECO on 1.0's final database,,,,,,,route loop with the router's check; took markers within one net too and was stopped
+eco1-5,ECO on 1.0's final database,4.6,0.0,2.1,,0,7434,"route loop: after each route the router's check on the whole design; markers between an ECO net and another net become obstructions and the net is routed again; route 1 left 1 (corner spacing M2 on _02297_), route 2 none, but that check ran in the route session and missed corners against the held wires (make eco1-markers in its own session: 730 markers, 697 on 1.0, 30 between ECO nets and others); taps set LOCKED again after the DEF read; compare_wires PASS; changed paths setup SS 264.3 ps and hold FF 14.2 ps; own checks PASS"
+signoff-eco1-2,sign-off run of eco1-5,4.6,0.0,2.1,,7,7435,"SIGNOFF FAIL crop-eco1 (27 passed): routing and drc fail as in signoff-eco1-1 (the same 30 router-rule markers between ECO nets and held nets, 7 M3.S.6 in 58 of 288 windows); listed in signoff/pending"
+eco1-trial-1,ECO route with only the ECO's guides,,,,,,,"on eco1-5's edited database: every other net ordinary, its global-route guides removed; stopped at 10% of the detailed route's first pass to leave the machine to signoff-eco1-2"
+eco1-trial-2,ECO route with only the ECO's guides,,,,,,,"the same, beside CI and the views; 20% of the first pass in 16 min, since the pass visits every region with every net's shapes; stopped"

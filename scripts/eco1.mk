@@ -131,9 +131,10 @@ SIGNOFF_ECO1 = signoff run signoff/crop_eco1.toml
 
 .PHONY: eco1-signoff eco1-own-checks eco1-function
 
-eco1-signoff: eco1 eco1-report eco1-markers
+eco1-signoff: eco1 eco1-report
 	$(SIGNOFF_ECO1) --record
 	$(MAKE) eco1-own-checks
+	$(MAKE) eco1-markers
 
 eco1-own-checks: $(ECO1_RESULTS)/6_final.gds
 	@failed=""; \

@@ -6,48 +6,56 @@ fragments per pixel, in nine 256x64 SRAM macros, and blends each shaded quad onc
 stored fragment in four blend lanes. It is closed flat, as the level `crop`, on ASAP7 at
 900 MHz at the SS corner (0.63 V, 100 C).
 
-![crop after routing (final-5)](runs/crop_route.png)
+![crop after routing, release 1.1 (eco1-5)](runs/crop_eco1_route.png)
 
-The design is **signed off**. `signoff-5`, the release run, ended `SIGNOFF PASS crop: 28
-passed` in both modes (`func` and `shift`) at SS, TT and FF, and the project's own checks
-(scan shift simulation, clock report, SLVT share, four-state check) pass on the same
-database, `final-5`; `signoff/pending` is empty. The release run was one `make signoff`
-from a clean checkout of da95498 with an empty build folder, then `make views` in the
-same checkout. Every database it built, from placement to the routed and the ECO's,
-equals the one of the run before (`signoff-4`, built in two parts at 281cd0f and
-e2e62db), and every figure is the same (`runs/closure.rst`, One make signoff from a clean
-checkout). The flow splits slow clock leaves, re-taps clock gates and delays early port registers behind clock buffers of
+Release 1.1 is the current release. It makes a pointer field with a reserved bit set
+illegal (`doc/interface.rst`, Load checks and repair) and was made as an ECO on release
+1.0's signed-off database: 24 cells and 72 rerouted nets, with every other cell, wire,
+pin and the clock tree kept (`runs/eco1.rst`). Release 1.1 is **not signed off**. Its
+sign-off run `signoff-eco1-2` passed 27 checks, `frozen`, `equiv`, `rtl`, `gatesim`,
+`slack` and `goals` among them, and failed `routing` (30 corner and end-of-line markers)
+and `drc` (7 of M3.S.6), all between the ECO's new wires and wires that it kept; both
+stand in `signoff/pending`. The project's own checks pass on its database. One `make
+signoff` from a clean checkout with 1.0 and the ECO together has not been run yet: the
+ECO's runs used a copy of 1.0's release-run build.
+
+Release 1.0 is **signed off** and still builds byte for byte from this checkout, whose
+1.0 sources `make check-frozen` holds to `eco/frozen_1.0.sha256`. Its release run,
+one `make signoff` from a clean checkout of da95498, ended `signoff-5` with `SIGNOFF
+PASS crop: 28 passed` in both modes (`func` and `shift`) at SS, TT and FF, and its own
+checks passed (`doc/release.rst`, `runs/closure.rst`). The flow splits slow clock
+leaves, re-taps clock gates and delays early port registers behind clock buffers of
 their own; global routing repairs with a 20 ps hold margin at the macros and 20% slew
 margin; and an ECO stage on the routed database mends the last setup and hold misses by
 threshold-voltage swaps that keep every wire (`runs/closure.rst`, `runs/eco.rst`).
-Figures below name the run that gave them (`runs/runs.csv`, records in `runs/`). The RTL
-was frozen with its outline (Angelfish-CROP plan, Floorplan), and changed once since, for
-a review finding.
 
-| Target | Specification | Measured | Run |
+The table gives release 1.1's figures, each with the run that gave it (`runs/runs.csv`,
+records in `runs/`), and 1.0's where they differ.
+
+| Target | Specification | Measured (1.1) | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.9 ps, extracted | `signoff-5` |
-| Hold at SS and FF | no negative slack | +2.5 ps at FF, +18.4 ps at SS (`eco-7`: 6 cells made faster for setup, 34 slower for hold) | `signoff-5` |
-| AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-5` |
-| `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-5` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over, both modes | `signoff-5` |
-| Clock-pin slew | 60 ps at TT | worst 37.4 ps at TT, 41.9 ps at SS, extracted | `signoff-5`, `make clock-report` on `final-5` |
-| Port registers against the mean | 30 ps | 0 of 1,116 `clk` port registers over 30 ps: worst -20.5 ps at SS, +17.8 ps at FF; `aclk` +20.7 ps | `make clock-report` on `final-5` |
-| `aclk` tree against `clk` tree | built to its insertion | means 352.2 / 347.5 ps at SS, 211.0 / 217.8 ps at FF | `make clock-report` on `final-5` |
-| Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `signoff-5`, run `test=workload` |
-| Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `signoff-5`, run `test=workload` |
-| Cells | 50,000 estimated, 100,000 at most | 48,366 synthesized, 53,622 routed | `signoff-5` |
-| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-5` |
-| Starting utilization | 52% | 51.9% | `place-9` |
-| DRC, LVS, antennas, routing | clean | clean (0 DRC after detailed routing, no antenna violation) | `route-7`, `signoff-5` |
-| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS | `signoff-5` |
-| Power | workload run | 58.7 mW | `signoff-5` |
-| SLVT share | 25% of cells at most | 0.8% | `make vt-share` on `final-5` |
-| Scan | 8 chains, no chain across clocks | 7 x 913 on `clk`, 895 on `aclk`; shift simulation 23,474 bits, 0 misses | `make scan-sim` on `final-5` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff-5` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff-5` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | built and checked (`check_views.py` PASS, pin order, port budgets and both modes' SDC included) | `make views` on `final-5` |
-| Run record | `runs/signoff.csv` | written with `--record` (15 figures) | `signoff-5` |
+| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.6 ps, extracted (1.0: +4.9 ps) | `signoff-eco1-2` |
+| Hold at SS and FF | no negative slack | +2.1 ps at FF, +18.3 ps at SS (1.0: +2.5 and +18.4 ps) | `signoff-eco1-2` |
+| AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-eco1-2` |
+| `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-eco1-2` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over, both modes | `signoff-eco1-2` |
+| Clock-pin slew | 60 ps at TT | worst 37.4 ps at TT, 41.9 ps at SS, extracted | `signoff-eco1-2`, `make eco1-own-checks` on `eco1-5` |
+| Port registers against the mean | 30 ps | 0 of 1,116 `clk` port registers over 30 ps: worst -20.6 ps at SS, +17.7 ps at FF; `aclk` +20.7 ps | `make eco1-own-checks` on `eco1-5` |
+| Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `signoff-eco1-2`, run `test=workload` |
+| Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `signoff-eco1-2`, run `test=workload` |
+| Cells | 50,000 estimated, 100,000 at most | 48,402 synthesized, 53,646 placed | `signoff-eco1-2` |
+| ECO size | the estimate from the patched synthesis: 237 added, 244 removed, 486 nets | 24 added, 0 removed, resized or moved, 72 nets rerouted | `signoff-eco1-2` (`frozen`) |
+| Kept layout | 1.0's ports, pins, outline, clock tree, placement and other wires | kept (`frozen` PASS; `compare_wires` PASS on every other net) | `signoff-eco1-2`, `make eco1-report` |
+| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-eco1-2` |
+| Routing, DRC | clean | **not met**: 30 router-rule markers and 7 M3.S.6 between new and kept wires (`signoff/pending`); LVS clean | `signoff-eco1-2` |
+| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS | `signoff-eco1-2` |
+| Power | workload run | 58.7 mW | `signoff-eco1-2` |
+| SLVT share | 25% of cells at most | 0.8% | `make eco1-own-checks` on `eco1-5` |
+| Scan | 8 chains, no chain across clocks | 1.0's chains; shift simulation 23,474 bits, 0 misses | `make eco1-own-checks` on `eco1-5` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff-eco1-2` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make eco1-function` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | 1.1's views built and checked (`check_views.py` PASS), every LEF pin equal to 1.0's (`compare_lef_pins.py` PASS); 1.0's views still build | `make views` on `eco1-5` |
+| Run record | `runs/signoff.csv` | written with `--record` (15 figures of `crop-eco1`) | `signoff-eco1-2` |
 
 ## Running it
 
@@ -60,19 +68,32 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's self-check, the four-state reset check in Icarus, the
-bench, coverage and mutants under `signoff`, the flow through global placement with the
-flow and floorplan checks, and `signoff run --early` on the placed database.
+It runs two groups side by side. The function group checks that release 1.0's sources
+are unchanged (`make check-frozen`, against `eco/frozen_1.0.sha256`), runs the reference
+model's self-check, the four-state reset check in Icarus and 1.0's bench under
+`signoff`, then applies release 1.1's patches to a copy, runs the patched model's
+self-check, and runs `lock`, `design`, `bench`, `coverage` and `mutants` on the ECO's
+configuration `signoff/crop_eco1.toml`. The layout group runs 1.0's flow through global
+placement with the flow and floorplan checks, and `signoff run --early` on the placed
+database. Coverage and mutants of 1.0 itself are not rerun in CI: its RTL and testbench
+are frozen byte for byte, which the first check confirms, and the patched copy that CI
+does run holds every 1.0 module with only the load's field check changed. `make
+signoff` runs them on 1.0 in full. CI took TBD_CI minutes on this machine.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow, one database a stage under `build/crop` |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) in `build/crop/views`, checked |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) of 1.0 in `build/crop/views` and of 1.1 in `build/crop/views_1.1`, checked, with 1.1's LEF pins compared with 1.0's |
 | `make eco` | the ECO stage on the routed database: extraction, then threshold-voltage swaps (faster for setup, slower for hold) and buffers where timing or slew still misses, or the database passed on unchanged |
 | `make correlate` | the global-route estimate against extraction: the worst hold paths term by term and the highest slews |
 | `make macro-timing` | worst setup and hold into and out of the macros at SS and FF |
 | `make bumps` | the bump feed points for the drop analysis, from the final grid |
-| `make signoff` | every stage to GDS, then `signoff run signoff/crop.toml --record` and the project's own checks |
+| `make signoff` | every stage to GDS, then `signoff run signoff/crop.toml --record` and the project's own checks, then release 1.1's ECO and the same on its database |
+| `make eco1-sources`, `eco1-synth` | release 1.1's patched copy of the sources in `build/eco1`, with its cases, and its synthesis with 1.0's settings |
+| `make eco1` | release 1.1's ECO on 1.0's final database, into the flow variant `eco1`, through extraction, reports and GDS |
+| `make eco1-report`, `eco1-markers` | the ECO's wire comparison and the timing of its paths before and after, and the router's check on both databases |
+| `make eco1-signoff` | `make eco1` and `eco1-report`, then `signoff run signoff/crop_eco1.toml --record`, the project's own checks on the ECO's database and patched RTL, and `eco1-markers` |
+| `make check-frozen` | checks that release 1.0's sources are unchanged |
 | `make own-checks` | scan shift simulation, clock report, SLVT share and the four-state check on the latest database |
 | `make bench`, `mutants` | `signoff` on the sources only |
 | `make model` | the two Murphi models of the fragment store's access rules |
@@ -94,4 +115,7 @@ folder of its own if you want it to outlive a checkout.
 - `signoff/pending`: every check not yet met, with its figure and cause
 - `runs/`: the table of runs and a record of each run that decided something
   (`closure.rst` for the repair of the first sign-off run's misses, `eco.rst` for the
-  ECO stage)
+  timing ECO stage, `eco1.rst` for release 1.1's ECO, `route.rst` with the router's
+  markers)
+- `eco/`: release 1.1's patches, its design description and the list of 1.0's frozen
+  sources
