@@ -78,7 +78,7 @@ placement with the flow and floorplan checks, and `signoff run --early` on the p
 database. Coverage and mutants of 1.0 itself are not rerun in CI: its RTL and testbench
 are frozen byte for byte, which the first check confirms, and the patched copy that CI
 does run holds every 1.0 module with only the load's field check changed. `make
-signoff` runs them on 1.0 in full. CI took TBD_CI minutes on this machine.
+signoff` runs them on 1.0 in full. `.ci/run` on a clean clone of cb50165 with an empty `HOME` took 17 min 22 s on this machine, with nothing else running (CI of the last 1.0 landing, which ran its checks one after another and had no ECO, took 22 min 21 s).
 
 | Target | What it does |
 |---|---|
