@@ -338,15 +338,22 @@ if {$step eq "edit"} {
 }
 
 if {$step eq "route"} {
-  # Read the edited design from DEF
-  # Holding the other nets as special wiring stops the detailed router from
-  # revisiting them, and it crashed on a database read from .odb here.
+  # Route the changed nets
+  # The first route reads the edited design, each later one the design that
+  # the route before it wrote, from DEF: holding the other nets as special
+  # wiring stops the detailed router from revisiting them, and it crashed on a
+  # database read from .odb here.
+  set attempt $::env(CROP_ECO1_ATTEMPT)
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
   }
-  read_def $results/eco1_edit.def
+  if {$attempt == 1} {
+    read_def $results/eco1_edit.def
+  } else {
+    read_def $results/eco1_route_[expr {$attempt - 1}].def
+  }
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   foreach name [read_lines $locked_file] {
@@ -410,91 +417,192 @@ if {$step eq "route"} {
     }
   }
 
-  # Return the router's markers between a changed net and another net, as
-  # {type layer box nets}. A marker within one net is of the kind that 1.0's
+  if {[env_var_exists_and_non_empty CROP_ECO1_DRY]} {
+    hold_nets
+    exit
+  }
+
+  # Route again the nets that the check before found markers on, around an
+  # obstruction over every marker that any check found so far
+  # The detailed router does not apply its corner rules to special wiring, so
+  # a route is checked in a session of its own (step check), with every wire
+  # back in place.
+  set obstructions {}
+  if {$attempt > 1} {
+    foreach line [read_lines $results/eco1_obstructions.txt] {
+      lassign $line layer x1 y1 x2 y2
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+    }
+    foreach name [read_lines $results/eco1_reroute_[expr {$attempt - 1}].txt] {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco1: route $attempt, [llength $obstructions] obstructions"
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set drc_report $::env(REPORTS_DIR)/6_0_eco1_route_${attempt}_drc.rpt
+  set held [hold_nets]
+  global_route -allow_congestion -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  release_nets $held
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {$violations > 0} {
+    write_db $results/eco1_route_failed.odb
+    error "eco1: $violations violations left by the detailed route, see $drc_report"
+  }
+  write_def $results/eco1_route_$attempt.def
+  write_db $results/eco1_route_$attempt.odb
+  exit
+}
+
+if {$step eq "check"} {
+  # The router's check around the changed nets of one route, in a session of
+  # its own
+  # Each marker between a changed net and another net becomes an obstruction,
+  # 40 nm wider all round, for the routes after this one, and its changed nets
+  # are routed again. A marker within one net is of the kind that 1.0's
   # database holds hundreds of (Routing runs, The router's markers).
-  proc changed_markers {report} {
-    global changed
-    drt::check_drc -output_file $report
-    set stream [open $report]
+  set attempt $::env(CROP_ECO1_ATTEMPT)
+  read_db $results/eco1_route_$attempt.odb
+  set block [ord::get_db_block]
+  set changed {}
+  foreach name [read_lines $changed_file] {
+    dict set changed $name 1
+  }
+
+  # Boxes around the changed nets' wires and pins, 1 um wider all round,
+  # merged where they overlap
+  set margin 1000
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set boxes {}
+  dict for {name -} $changed {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "eco1: $name has no wire"
+    }
+    set paths [odb::new_dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        lappend xs [$shape xMin] [$shape xMax]
+        lappend ys [$shape yMin] [$shape yMax]
+      }
+    }
+    odb::delete_dbWirePathItr $paths
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set kept {}
+      foreach other $out {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$ox1 <= $x2 && $ox2 >= $x1 && $oy1 <= $y2 && $oy2 >= $y1} {
+          set x1 [expr {min($x1, $ox1)}]
+          set y1 [expr {min($y1, $oy1)}]
+          set x2 [expr {max($x2, $ox2)}]
+          set y2 [expr {max($y2, $oy2)}]
+          set merged 1
+        } else {
+          lappend kept $other
+        }
+      }
+      set out [concat $kept [list [list $x1 $y1 $x2 $y2]]]
+    }
+    set boxes $out
+  }
+  set area 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr {$area + ($x2 - $x1) * ($y2 - $y1) / 1e6}]
+  }
+  puts [format "eco1: check %d, %d boxes around %d changed nets, %.0f um2" $attempt [llength $boxes] \
+    [dict size $changed] $area]
+
+  # Check each box, and keep the markers between a changed net and another net
+  set report $::env(REPORTS_DIR)/6_0_eco1_check_$attempt.rpt
+  set stream [open $report w]
+  close $stream
+  set markers {}
+  set index 0
+  foreach box $boxes {
+    set part $report.[incr index]
+    file delete $part
+    drt::check_drc -box [lmap value $box {expr {$value / 1000.0}}] -output_file $part
+    if {![file exists $part]} {
+      error "eco1: the router's check wrote no report for box $index"
+    }
+    set stream [open $part]
     set text [read $stream]
     close $stream
-    set markers {}
-    foreach {-> type sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
-      {violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-      set nets {}
+    file delete $part
+    set all [regexp -all -line {^\s*violation type:} $text]
+    set found [regexp -all -inline -line \
+      {violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+    if {[llength $found] != 8 * $all} {
+      error "eco1: [expr {[llength $found] / 8}] of $all markers in box $index parsed"
+    }
+    foreach {-> type sources x1 y1 x2 y2 layer} $found {
       if {[llength $sources] < 2} {
         continue
       }
+      set nets {}
       foreach source $sources {
         if {[regexp {^net:(.*)$} $source -> name] && [dict exists $changed [string map {\\ {}} $name]]} {
           lappend nets [string map {\\ {}} $name]
         }
       }
       if {$nets ne ""} {
-        lappend markers [list $type $layer [list $x1 $y1 $x2 $y2] $nets]
+        dict set markers [list $type $layer $x1 $y1 $x2 $y2] $nets
       }
     }
-    return $markers
   }
 
-  if {[env_var_exists_and_non_empty CROP_ECO1_DRY]} {
-    hold_nets
-    exit
-  }
-
-  # Route the changed nets, and route again around what the router's check finds
-  # The detailed router does not check its corner spacing rule against special
-  # wiring, so its own check runs on the whole design with the wires put back.
-  # Each marker on a changed net becomes an obstruction, 40 nm wider all round,
-  # and that net is routed again.
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set drc_report $::env(REPORTS_DIR)/6_0_eco1_route_drc.rpt
+  set lines {}
   set obstructions {}
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set held [hold_nets]
-    global_route -allow_congestion -verbose
-    detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
-    set stream [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-    release_nets $held
-    if {$violations > 0} {
-      write_db $results/eco1_route_failed.odb
-      error "eco1: $violations violations left by the detailed route, see $drc_report"
-    }
-    set markers [changed_markers $::env(REPORTS_DIR)/6_0_eco1_check_$attempt.rpt]
-    puts "eco1: route $attempt, [llength $markers] markers of the router's check on the changed nets"
-    if {[llength $markers] == 0} {
-      break
-    }
-    if {$attempt == 4} {
-      write_db $results/eco1_route_failed.odb
-      error "eco1: [llength $markers] markers on the changed nets after $attempt routes"
-    }
-    set again {}
-    foreach marker $markers {
-      lassign $marker type layer box nets
-      lassign $box x1 y1 x2 y2
-      puts "eco1: $type on $layer at ($x1, $y1) um, [join $nets {, }]"
-      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {round($x1 * 1000) - 40}] [expr {round($y1 * 1000) - 40}] \
-        [expr {round($x2 * 1000) + 40}] [expr {round($y2 * 1000) + 40}]]
-      foreach name $nets {
-        dict set again $name 1
-      }
-    }
-    dict for {name -} $again {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  set again {}
+  dict for {marker nets} $markers {
+    lassign $marker type layer x1 y1 x2 y2
+    lappend lines "$type on $layer at ($x1, $y1) - ($x2, $y2) um, [join $nets {, }]"
+    lappend obstructions [list $layer [expr {round($x1 * 1000) - 40}] [expr {round($y1 * 1000) - 40}] \
+      [expr {round($x2 * 1000) + 40}] [expr {round($y2 * 1000) + 40}]]
+    foreach name $nets {
+      dict set again $name 1
     }
   }
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
+  write_lines $report $lines
+  foreach line $lines {
+    puts "eco1: $line"
   }
-  write_db $results/eco1_route.odb
+  puts "eco1: check $attempt, [llength $lines] markers between a changed net and another net"
+  set previous {}
+  if {$attempt > 1} {
+    set previous [read_lines $results/eco1_obstructions.txt]
+  }
+  write_lines $results/eco1_obstructions.txt [concat $previous $obstructions]
+  write_lines $results/eco1_reroute_$attempt.txt [dict keys $again]
+  write_lines $results/eco1_check_$attempt.count [list [llength $lines]]
   exit
 }
 

@@ -63,8 +63,24 @@ $(ECO1_RESULTS)/eco1_edit.def: $(ECO1_RESULTS)/eco1_points.tcl
 	$(ECO1_SESSION) NUM_CORES=$(BACKEND_CORES) CROP_ECO1_STEP=edit CROP_ECO1_POINTS=$(CURDIR)/$< \
 	  RUN_LOG_NAME_STEM=6_0_eco1_edit run
 
+# Route the changed nets, check the result in a session of its own, and route
+# again around what the check found, up to ECO1_ROUTES times. The router's
+# check takes most of the machine's memory, so nothing else runs beside it.
+ECO1_ROUTES = 6
+
 $(ECO1_RESULTS)/eco1_route.odb: $(ECO1_RESULTS)/eco1_edit.def
-	$(ECO1_SESSION) NUM_CORES=$(BACKEND_CORES) CROP_ECO1_STEP=route RUN_LOG_NAME_STEM=6_0_eco1_route run
+	rm -f $(ECO1_RESULTS)/eco1_route_*.* $(ECO1_RESULTS)/eco1_reroute_*.txt $(ECO1_RESULTS)/eco1_check_*.count \
+	  $(ECO1_RESULTS)/eco1_obstructions.txt
+	@for attempt in $$(seq 1 $(ECO1_ROUTES)); do \
+	  $(ECO1_SESSION) NUM_CORES=$(BACKEND_CORES) CROP_ECO1_STEP=route CROP_ECO1_ATTEMPT=$$attempt \
+	    RUN_LOG_NAME_STEM=6_0_eco1_route_$$attempt run || exit 1; \
+	  $(ECO1_SESSION) NUM_CORES=$(BACKEND_CORES) CROP_ECO1_STEP=check CROP_ECO1_ATTEMPT=$$attempt \
+	    RUN_LOG_NAME_STEM=6_0_eco1_check_$$attempt run || exit 1; \
+	  count=$$(cat $(ECO1_RESULTS)/eco1_check_$$attempt.count); \
+	  echo "eco1: route $$attempt, $$count markers between a changed net and another net"; \
+	  if [ "$$count" = 0 ]; then cp $(ECO1_RESULTS)/eco1_route_$$attempt.odb $@; exit 0; fi; \
+	done; \
+	echo "eco1: FAIL, markers left after $(ECO1_ROUTES) routes"; exit 1
 
 # Final: extraction, reports and GDS in the ECO's own variant, and a picture
 eco1: $(ECO1_RESULTS)/6_final.gds $(BUILD)/crop_eco1_route.png
