@@ -549,7 +549,7 @@ if {$step eq "check"} {
   foreach box $boxes {
     set part $report.[incr index]
     file delete $part
-    drt::check_drc -box [lmap value $box {expr {$value / 1000.0}}] -output_file $part
+    drt::check_drc -box $box -output_file $part
     if {![file exists $part]} {
       error "eco1: the router's check wrote no report for box $index"
     }
