@@ -11,10 +11,11 @@ flow variant ``eco1``. Its rules are in ``scripts/eco1.mk``, its scripts are
 ``flow/eco1_points.py``, ``flow/eco1.tcl`` and ``flow/eco1_report.tcl``, and its sign-off
 configuration is ``signoff/crop_eco1.toml`` (name ``crop-eco1``).
 
-The runs below were made on a copy of the build of 1.0's release run (``final-5``),
-whose databases a fresh ``make signoff`` rebuilds byte for byte (Angelfish-CROP
-closure, One make signoff from a clean checkout). One ``make signoff`` from a clean
-checkout that runs 1.0 and the ECO together has not been run yet.
+The runs ``eco1-1`` to ``eco1-5`` were made on a copy of the build of 1.0's release run
+(``final-5``), whose databases a fresh ``make signoff`` rebuilds byte for byte
+(Angelfish-CROP closure, One make signoff from a clean checkout). ``eco1-6`` ran inside
+one ``make signoff`` whose build started empty, after that run had rebuilt 1.0
+(``final-6``) and signed it off again (``signoff-6``).
 
 The change in the RTL
 ---------------------
@@ -90,54 +91,53 @@ point; 29 fill cells were removed and 51 placed.
 The 72 nets are routed in a session of their own, which reads the edited design from
 DEF, makes every other net special with its wires as fixed special wiring, runs global
 and detailed routing, and then puts each held net's own wire back. The router thus
-cannot touch any other wire, and its pass over the whole block takes under two
-minutes::
+cannot touch any other wire, and its pass over the whole block takes about four
+minutes (``eco1-6``, first route)::
 
     eco1: 53893 nets held as 1031251 special shapes, 72 nets to route
     [INFO DRT-0199]   Number of violations = 467.    (first pass)
     [INFO DRT-0199]   Number of violations = 0.      (fourth pass)
 
-The detailed router does not apply its corner-spacing and end-of-line rules between a
-routed wire and special wiring, so a clean route can still sit too close to a held
-wire. With every wire back in place, the session therefore runs the router's own check
-on the whole design. Each marker between a changed net and another net becomes a
-routing obstruction 40 nm wider than the marker on its layer, that changed net loses
-its wire, and the nets are routed again, four times at most. Markers within one net
-are left alone: 1.0's database holds 697 of them (Routing runs, The router's markers).
+The detailed router does not apply its corner-spacing and end-of-line keep-out rules
+between a routed wire and special wiring, so a route that it calls clean can still sit
+too close to a held wire. Each route therefore writes its design with every wire back
+in place, and a second session reads that design and runs the router's own check
+(``drt::check_drc -box``) in boxes 1 um wider all round than the wires and pins of the
+72 nets: two boxes, 4,006 um2 together, which cover every rule's reach. Each marker
+between a changed net and another net becomes a routing obstruction 40 nm wider than
+the marker on its layer, for every later route. The nets on those markers lose their
+wires, and the next route reads the checked design with all obstructions found so far
+and routes them again, six routes at most (``ECO1_ROUTES`` in ``scripts/eco1.mk``).
+Markers within one net are left alone: 1.0's database holds 697 of them (Routing runs,
+The router's markers).
 
-In ``eco1-5`` the first route left one such marker (corner spacing on M2 between
-``_02297_`` and ``net6192``) and the second none::
+In ``eco1-6`` the loop ended after three routes::
 
-    eco1: route 1, 1 markers of the router's check on the changed nets
-    eco1: Corner Spacing on M2 at (122.6070, 3.9780) um, _02297_
-    eco1: route 2, 0 markers of the router's check on the changed nets
+    eco1: route 1, 31 markers between a changed net and another net
+    eco1: route 2, 13 markers between a changed net and another net
+    eco1: route 3, 0 markers between a changed net and another net
 
-The route session took about 35 minutes, most of it in the two checks, and the final
-stage (extraction, reports and GDS in variant ``eco1``) about 7 minutes.
-
-The loop's check turned out to be blind. Run in a session of its own on the finished
-database (``make eco1-markers``), the same check finds 730 markers, against 697 on
-1.0's, and 30 of them between a net of the ECO and another net, the 30 that sign-off
-reports::
-
-    eco1: 730 markers in the router's check of 6_final.odb: {Metal Spacing} 104 Lef58SpacingEndOfLine 50 Lef58EolKeepOut 484 {Min Width} 23 {Corner Spacing} 69
-    eco1: 30 of them between a net of the ECO and another net
-    eco1-markers: FAIL, 30 markers between an ECO net and another net
-
-Inside the route session the check still saw the held nets as the router had read
-them, as special wiring, although their wires had been put back, so it applied the
-corner rules to them no more than the router did. The loop therefore has to check in a
-session of its own (Results).
+The first route has the same inputs as ``eco1-5``'s first. Its 31 markers are the M2
+corner on ``_02297_``, which ``eco1-5``'s check inside the route session had found and
+its second route had cleared, and 30 that that check missed and sign-off reported on
+``eco1-5`` (corner spacing: 3 on M2, 23 on M3 and 1 on M4; end-of-line keep-out: 3 on
+M5, all at one line end of ``_02303_``). The second route cleared them and met new corners and line ends (five corner-spacing
+markers on M3, end-of-line keep-out and spacing at two line ends on M4 and M6); the
+third was clean. Each route took 4 to 5 minutes and each check about a minute, against
+8 minutes for the check of the whole design: 17 minutes for the loop. The final stage
+(extraction, reports and GDS in variant ``eco1``) took about 3 minutes.
 
 Results
 -------
 
-The runs are ``eco1-5`` and its sign-off ``signoff-eco1-2`` (``signoff run
-signoff/crop_eco1.toml --record``). The netlist difference, as the sign-off command's
-``frozen`` check counts it against 1.0's ``6_final.odb``:
+The runs are ``eco1-6`` and its sign-off ``signoff-eco1-3`` (``signoff run
+signoff/crop_eco1.toml --record``), in a ``make signoff`` whose build started empty
+(``final-6`` and ``signoff-6`` rebuilt and signed off 1.0 first, with the figures of
+``signoff-5``). The netlist difference, as the sign-off command's ``frozen`` check
+counts it against 1.0's ``6_final.odb``:
 
 ==========================  ==========  ==========================================
-Figure                      ``eco1-5``  Ceiling from the estimate
+Figure                      ``eco1-6``  Ceiling from the estimate
 ==========================  ==========  ==========================================
 ``cells_added``             24          237
 ``cells_removed``           0           244
@@ -159,48 +159,47 @@ Timing on the paths through the changed nets, on each release's own extraction
 (``make eco1-report``; 1.0 through the 48 of them that it has):
 
 ================  ================================  ================================
-Corner            1.0                               1.1 (``eco1-5``)
+Corner            1.0                               1.1 (``eco1-6``)
 ================  ================================  ================================
-Setup at SS       +300.9 ps, ``pointer_error``      +264.3 ps, ``pointer_error``
+Setup at SS       +300.9 ps, ``pointer_error``      +264.1 ps, ``pointer_error``
 Hold at FF        +8.9 ps, ``write_low[13]``        +14.2 ps, ``write_low[11]``
-Setup at FF       +660.2 ps                         +642.0 ps
+Setup at FF       +660.2 ps                         +641.8 ps
 Hold at SS        +28.6 ps                          +39.7 ps
 ================  ================================  ================================
 
-Over the whole block, sign-off read setup +4.6 ps at SS and hold +2.1 ps at FF, against
+Over the whole block, sign-off read setup +4.6 ps at SS and hold +2.4 ps at FF, against
 +4.9 and +2.5 ps on 1.0. The worst paths are 1.0's (the macro read into
 ``u_split.heavy_hold``, and the scan path into
 ``g_lane[2].u_lane.source_product[58]``): no wire of theirs changed, and they moved by
 the coupling of the rerouted nets. Static IR drop is 9.51 mV (1.36%) and power 58.68 mW,
-as on 1.0. ``equiv`` (against the patched synthesis), ``rtl`` (against the patched RTL),
-``gatesim``, ``bench``, ``coverage``, ``slack``, ``clocks``, ``lvs``, ``ir`` and ``goals``
-passed, 27 checks in all. The project's own checks passed on the ECO's database
-(``make eco1-own-checks``): the scan shift simulation (23,474 bits on 8 chains, so the
-chains are 1.0's), the clock report (``clk`` port registers -20.6 ps at SS and +17.7 ps
-at FF from the mean), the SLVT share (0.8%) and the four-state check on the patched RTL.
+as on 1.0. ``routing`` and ``drc`` found nothing against the ECO's wires (0 router
+violations; the kit's deck, 0 violations), and ``equiv`` (against the patched
+synthesis), ``rtl`` (against the patched RTL), ``gatesim``, ``bench``, ``coverage``,
+``slack``, ``clocks``, ``lvs``, ``ir`` and ``goals`` passed. The run still ended
+``SIGNOFF FAIL`` (27 passed), since ``signoff/pending`` held rows for ``routing`` and
+``drc`` under which nothing failed any more, and the command asks for such rows to go::
 
-``routing`` and ``drc`` failed, and stand in ``signoff/pending``::
+    fail pending/*: nothing fails under the pending row crop-eco1:routing: remove the row
+    fail pending/*: nothing fails under the pending row crop-eco1:drc: remove the row
 
-    fail rules/Corner_Spacing/M3: 23 in .../routing/violations.txt: _02275_ and net3420 at 161.667 46.776 um, _02277_ and _36968_ at 161.091 40.602 um, ...
-    fail rules/Lef58EolKeepOut/M5: 3 in .../routing/violations.txt: _02303_ and _24514_ at 112.800 34.382 um, ...
-    fail rule/M3.S.6: 7 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (121.81, 39.25) in crop, ...
+The rows were removed. The project's own checks passed on the ECO's database (``make
+eco1-own-checks``): the scan shift simulation (23,474 bits on 8 chains, so the chains
+are 1.0's), the clock report (``aclk`` within 4.6 ps of ``clk``, port registers within
+30 ps of the mean at SS and FF, clock-pin slew 37.4 ps at TT), the SLVT share (0.8%) and
+the four-state check on the patched RTL.
 
-Every one of the 30 routing markers pairs a net of the ECO with a held net, and the
-seven DRC markers lie at the ECO's wires. At (121.81, 39.25) um the M3 enclosure of a
-``VIA34`` of ``_02298_``, a reserved bit's QN net, faces the M3 enclosure of a ``VIA23``
-of ``net4992`` 18 nm across and 8 nm up, 19.7 nm corner to corner against the 20 nm of
-M3.S.6. The detailed router kept its spacing rules to the held wires but not its corner
-rules, and the loop's check in the same session did not see them either. The ECO is
-therefore not signed off.
+The router's check of the whole design, in a session of its own (``make
+eco1-markers``), finds no marker between a net of the ECO and another net::
 
-Two fixes are open: to run the loop's check in a session of its own, or to keep the
-held nets as ordinary nets and remove only their global-route guides, so that the
-router routes the ECO's nets alone but applies every rule to every wire. Two trials of
-the second were stopped: one at 10% of its first pass, to leave the machine to this
-sign-off run, and one at 20% after 16 minutes, beside CI and the views. Its first pass
-visits every region with every net's shapes, as 1.0's own detailed route does, so it
-would take most of an hour; the first fix keeps the route at minutes and adds about 8
-minutes of check a round.
+    eco1: 700 markers in the router's check of 6_final.odb: {Metal Spacing} 104 Lef58SpacingEndOfLine 50 Lef58EolKeepOut 481 {Min Width} 23 {Corner Spacing} 42
+    eco1: 0 of them between a net of the ECO and another net
+    eco1-markers: PASS, none between an ECO net and another net; 700 markers in all, 697 on 1.0
+
+The three markers more than 1.0's 697 are end-of-line keep-out markers within the one
+net ``eco1_field7_checked``, at one line end of its M6 wire, of the kind that 1.0 holds
+hundreds of and that the kit's deck does not flag. The other 697 equal 1.0's in type,
+nets and box, compared marker by marker (14 of them name their two nets in the other
+order).
 
 What failed on the way
 ----------------------
@@ -237,6 +236,22 @@ What failed on the way
   end-of-line markers within ``eco1_field7_checked`` alone, which an obstruction can't
   move, and would have spent its four routes on them. It was stopped, and the loop now
   takes only markers between two nets.
+- ``eco1-5``: the loop then ran the router's check in the route session itself, after
+  putting the held wires back. It found the M2 corner on ``_02297_``, and the second
+  route cleared it, but the check still saw the held nets as the router had read them,
+  as special wiring, and applied the corner rules to them no more than the router did.
+  Its sign-off ``signoff-eco1-2`` failed ``routing`` on the same 30 markers as
+  ``signoff-eco1-1`` and ``drc`` on 7 of M3.S.6 in 58 of 288 windows. At (121.81,
+  39.25) um the M3 enclosure of a ``VIA34`` of ``_02298_``, a reserved bit's QN net,
+  faced the M3 enclosure of a ``VIA23`` of ``net4992`` 18 nm across and 8 nm up, 19.7 nm
+  corner to corner against the 20 nm of M3.S.6. ``make eco1-markers``, in a session of
+  its own, found all 30 (730 markers in all). The check now runs in a session of its
+  own on the written design (``eco1-6``).
+- ``eco1-trial-1`` and ``eco1-trial-2``, on ``eco1-5``'s edited database, tried the other
+  way: every other net kept as an ordinary net with only its global-route guides
+  removed, so that the router would apply every rule to every wire. Its first pass
+  visited every region with every net's shapes, as 1.0's own detailed route does, and
+  reached 20% in 16 minutes; both trials were stopped.
 - Two ``make`` runs in one build folder at once raced on the content stamps, and one of
   them stopped (``build/crop/synth.sha256``). The router's check takes up to 36 GB, and
   two at once ran out of memory. Such steps are run one at a time.
@@ -257,6 +272,9 @@ Each check that this ECO added was run once on a bad input:
   FAIL`` (``ERROR reads 0x00000000 after the pointer beat of group 0, expected
   0x00000001``).
 - ``make eco1-markers`` fails on ``eco1-5`` itself (above).
+- The route loop's check in a session of its own (step ``check`` of ``flow/eco1.tcl``)
+  found 31 markers on the first route of ``eco1-6`` and stopped the loop from ending
+  there (above).
 
 Not checked
 -----------
@@ -273,6 +291,7 @@ Not checked
   passed on it.
 - The layout picture draws a frame round each macro that 1.0's picture does not. Both
   databases hold the same ten soft placement blockages, and the cause was not found.
-- Neither fix for the corner markers has been run: the check in a session of its own
-  inside the route loop, and the route with only the other nets' guides removed, which
-  was stopped twice in its first pass.
+- The route with only the other nets' guides removed was stopped twice in its first
+  pass and was not run to its end.
+- The route loop's check covers boxes 1 um around the ECO's nets; the check of the
+  whole design runs once, on the finished database (``make eco1-markers``).

@@ -61,3 +61,7 @@ eco1-5,ECO on 1.0's final database,4.6,0.0,2.1,,0,7434,"route loop: after each r
 signoff-eco1-2,sign-off run of eco1-5,4.6,0.0,2.1,,7,7435,"SIGNOFF FAIL crop-eco1 (27 passed): routing and drc fail as in signoff-eco1-1 (the same 30 router-rule markers between ECO nets and held nets, 7 M3.S.6 in 58 of 288 windows); listed in signoff/pending"
 eco1-trial-1,ECO route with only the ECO's guides,,,,,,,"on eco1-5's edited database: every other net ordinary, its global-route guides removed; stopped at 10% of the detailed route's first pass to leave the machine to signoff-eco1-2"
 eco1-trial-2,ECO route with only the ECO's guides,,,,,,,"the same, beside CI and the views; 20% of the first pass in 16 min, since the pass visits every region with every net's shapes; stopped"
+final-6,extraction at SS and FF,4.9,0.0,2.5,,,7432,"release 1.0 rebuilt by make signoff on a clean clone of 9997910 with build/ empty (the checkout moved to 0fac226 during placement, a change of flow/eco1.tcl only); 1.0's flow stages to GDS in 1 h 50 min on a faster machine, detailed route 57 min on 12 threads, 0 violations after its stubborn-tiles pass"
+signoff-6,sign-off run of final-6,4.9,0.0,2.5,,0,7432,"SIGNOFF PASS crop: 28 passed, in both modes at SS TT and FF; runs/signoff.csv rows of crop unchanged, the same 15 figures as signoff-5; own checks PASS"
+eco1-6,ECO on 1.0's final database,4.6,0.0,2.4,,0,7435,"route loop with the router's check in a session of its own, in two boxes (4,006 um2) 1 um around the ECO's nets: route 1, 31 markers between an ECO net and another net (the 30 of signoff-eco1-2 and one on _02297_); route 2, 13; route 3, none; 17 min for the loop; changed paths setup SS 264.1 ps and hold FF 14.2 ps; compare_wires PASS"
+signoff-eco1-3,sign-off run of eco1-6,4.6,0.0,2.4,,0,7435,"SIGNOFF FAIL crop-eco1 (27 passed), routing and drc failing only because nothing failed under their rows in signoff/pending (""remove the row""); the rows were removed; own checks PASS on eco1-6"
