@@ -182,12 +182,13 @@ work began.
      - The markers' source was found before the ECO routed anything (they are in the
        database as the router wrote it). The ECO routes the changed nets in a session in
        which every other net is held as special wiring, so that the router can't
-       revisit it, and puts the held wires back. Open: the router does not apply its
-       corner rules against special wiring, so 30 corner and end-of-line markers
-       remain between new and held wires (``signoff/pending``).
+       revisit it, and puts the held wires back. The router does not apply its corner
+       rules against special wiring, so each route is checked in a session of its own
+       with every wire back in place, and routed again around what the check finds.
      - Release 1.1 ECO record: nets rerouted (``frozen``, 72), ``compare_wires`` on
-       every other net (PASS), the router's check before and after (``make
-       eco1-markers``, which fails on the 30)
+       every other net (PASS), the route loop's check (31, 13, then 0 markers in
+       ``eco1-6``), and the router's check of the whole design before and after (``make
+       eco1-markers`` PASS: none between a net of the ECO and another net)
    * - E2
      - The bench reads ``tests/cases/`` from the project root, so a patched pointer run
        would compare 1.1's RTL with 1.0's expected flush and fail, and writing 1.1's case

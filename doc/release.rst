@@ -40,14 +40,17 @@ Release 1.1 ECO record.
 Sign-off
 ~~~~~~~~
 
-Release 1.1 is **not signed off**. Its sign-off run ``signoff-eco1-2`` (``signoff run
-signoff/crop_eco1.toml --record`` with the flow of commit 01f5e2a, on ``eco1-5``) ended::
+Release 1.1 is **signed off**. Its release run was one ``make signoff`` from a clean
+checkout of 4b9f7d4 with an empty build folder, then ``make views`` in the same
+checkout. It rebuilt 1.0 (``final-7``), signed it off again with ``signoff run
+signoff/crop.toml --record`` (``signoff-7``: ``SIGNOFF PASS crop: 28 passed``, the
+figures of ``signoff-5``) and ran the own checks on it, then ran the ECO (``eco1-7``), its
+checks, and ``signoff run signoff/crop_eco1.toml --record`` (``signoff-eco1-4``), which
+ended::
 
-   SIGNOFF FAIL crop-eco1 (not signed off): 27 passed; failed: routing, drc
+   SIGNOFF PASS crop-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The 30 routing markers and 7 DRC markers are corners between the ECO's new wires and
-wires that it kept, too close by the kit's corner-spacing rules; they stand in
-``signoff/pending`` with their figures. Every other check passed, among them:
+in both modes (``func`` and ``shift``) at SS, TT and FF. Among its checks and figures:
 
 .. list-table::
    :header-rows: 1
@@ -62,21 +65,28 @@ wires that it kept, too close by the kit's corner-spacing rules; they stand in
    * - ``bench``, ``gatesim``, ``coverage``
      - 12 runs pass on the RTL, the synthesis and the final netlist; 100% of lines and
        branches
+   * - ``routing``, ``drc``, ``lvs``
+     - 0 router violations, 0 violations of the kit's deck, LVS clean
    * - Setup slack at SS
      - +4.6 ps (1.0: +4.9 ps)
    * - Hold slack at FF
-     - +2.1 ps (1.0: +2.5 ps)
+     - +2.4 ps (1.0: +2.5 ps)
    * - Static IR drop, power
      - 9.51 mV (1.36%) on VSS, 58.68 mW
    * - Own checks (``make eco1-own-checks``)
      - scan shift 23,474 bits with no miss, clock report, SLVT 0.8%, four-state check
        on the patched RTL: all PASS
+   * - The router's check (``make eco1-markers``)
+     - no marker between a net of the ECO and another net; 700 markers in all, 697 on
+       1.0, the three more within one net of the ECO
+
+The ECO's first sign-off runs failed ``routing`` and ``drc`` on corners between new
+and kept wires (``signoff-eco1-1`` and ``signoff-eco1-2``); the route now checks itself
+in a session of its own and routes again around what it finds (Release 1.1 ECO record).
 
 The sign-off command refuses ``--release`` together with ``--record`` (``CI and
 releases compare figures with the record; write it in a run of your own``), so ``make
-signoff`` runs ``--record`` for both releases, and no ``--release`` run was made. One
-``make signoff`` from a clean checkout that rebuilds 1.0 and then runs the ECO has not
-been run yet; the ECO's runs used a copy of the build of 1.0's release run.
+signoff`` runs ``--record`` for both releases, and no ``--release`` run was made.
 
 Views
 ~~~~~
@@ -84,7 +94,7 @@ Views
 ``make views`` writes 1.1's hand-off views from the ECO's database into
 ``build/crop/views_1.1`` beside 1.0's, checks them as 1.0's are checked, and compares
 every pin of 1.1's abstract with 1.0's (``scripts/compare_lef_pins.py``).
-``make views`` on ``eco1-5`` printed, for 1.1:
+``make views`` on ``eco1-7`` printed, for 1.1:
 
 .. code-block:: text
 
@@ -95,8 +105,6 @@ every pin of 1.1's abstract with 1.0's (``scripts/compare_lef_pins.py``).
    check_views: PASS, every view is there and agrees with the netlist
    compare_lef_pins: 547 pins in build/crop/views/crop.lef, 547 in build/crop/views_1.1/crop.lef
    compare_lef_pins: PASS, every pin's shapes and the macro size are equal
-
-These views come from a database that is not signed off.
 
 Release 1.0
 -----------

@@ -133,7 +133,11 @@ Results
 The runs are ``eco1-6`` and its sign-off ``signoff-eco1-3`` (``signoff run
 signoff/crop_eco1.toml --record``), in a ``make signoff`` whose build started empty
 (``final-6`` and ``signoff-6`` rebuilt and signed off 1.0 first, with the figures of
-``signoff-5``). The netlist difference, as the sign-off command's ``frozen`` check
+``signoff-5``). The release run, one ``make signoff`` from a clean checkout of 4b9f7d4
+with an empty build folder, repeated both: 1.0 (``final-7``, ``signoff-7``) and the ECO
+(``eco1-7``, the same three routes) gave the same final databases, byte for byte, and its
+sign-off ``signoff-eco1-4`` ended ``SIGNOFF PASS crop-eco1: 29 passed`` with the
+figures below. The netlist difference, as the sign-off command's ``frozen`` check
 counts it against 1.0's ``6_final.odb``:
 
 ==========================  ==========  ==========================================
@@ -279,11 +283,8 @@ Each check that this ECO added was run once on a bad input:
 Not checked
 -----------
 
-- One ``make signoff`` from a clean checkout that rebuilds 1.0 and then runs the ECO and
-  its sign-off has not been run. Each step of ``make eco1`` and its checks ran through
-  ``make`` on a copy of the build of 1.0's release run.
 - No ``--release`` sign-off run was made: the command refuses it together with
-  ``--record``, and 1.1 is not signed off.
+  ``--record``.
 - The ECO's database is read back from DEF in the route session. The wire comparison
   covers every signal net and ``frozen`` the placement, pins and clock tree, but the
   global-connection rules that 1.0's database carried are not in it: the final stage

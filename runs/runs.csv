@@ -65,3 +65,7 @@ final-6,extraction at SS and FF,4.9,0.0,2.5,,,7432,"release 1.0 rebuilt by make 
 signoff-6,sign-off run of final-6,4.9,0.0,2.5,,0,7432,"SIGNOFF PASS crop: 28 passed, in both modes at SS TT and FF; runs/signoff.csv rows of crop unchanged, the same 15 figures as signoff-5; own checks PASS"
 eco1-6,ECO on 1.0's final database,4.6,0.0,2.4,,0,7435,"route loop with the router's check in a session of its own, in two boxes (4,006 um2) 1 um around the ECO's nets: route 1, 31 markers between an ECO net and another net (the 30 of signoff-eco1-2 and one on _02297_); route 2, 13; route 3, none; 17 min for the loop; changed paths setup SS 264.1 ps and hold FF 14.2 ps; compare_wires PASS"
 signoff-eco1-3,sign-off run of eco1-6,4.6,0.0,2.4,,0,7435,"SIGNOFF FAIL crop-eco1 (27 passed), routing and drc failing only because nothing failed under their rows in signoff/pending (""remove the row""); the rows were removed; own checks PASS on eco1-6"
+final-7,extraction at SS and FF,4.9,0.0,2.5,,,7432,"release run: make signoff on a clean clone of 4b9f7d4 with build/ empty; 1.0's 6_final.odb identical to final-6's (sha256)"
+signoff-7,sign-off run of final-7,4.9,0.0,2.5,,0,7432,"SIGNOFF PASS crop: 28 passed, in both modes at SS TT and FF; runs/signoff.csv rows of crop unchanged; own checks PASS"
+eco1-7,ECO on 1.0's final database,4.6,0.0,2.4,,0,7435,"release run, after signoff-7 in the same make signoff: route loop 31, 13, then 0 markers between an ECO net and another net, as in eco1-6; 6_final.odb identical to eco1-6's (sha256); compare_wires PASS"
+signoff-eco1-4,sign-off run of eco1-7,4.6,0.0,2.4,,0,7435,"SIGNOFF PASS crop-eco1: 29 passed, in both modes at SS TT and FF; frozen: 24 cells added, 0 removed, resized or moved, 72 nets rerouted; runs/signoff.csv rows of crop-eco1 written; own checks PASS"

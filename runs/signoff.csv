@@ -22,10 +22,10 @@ crop-eco1,die_area_um2,26833.2
 crop-eco1,die_aspect,2
 crop-eco1,excepted_endpoints,0
 crop-eco1,exceptions,2
-crop-eco1,hold_slack_ns,0.002149
+crop-eco1,hold_slack_ns,0.00238
 crop-eco1,period_ns,1.111
 crop-eco1,power_mw,58.6758
-crop-eco1,setup_slack_ns,0.004634
+crop-eco1,setup_slack_ns,0.004625
 crop-eco1,synth_cells,48402
 crop-eco1,timed_endpoints,30914
-crop-eco1,wire_length_um,439511
+crop-eco1,wire_length_um,439509

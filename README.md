@@ -6,24 +6,24 @@ fragments per pixel, in nine 256x64 SRAM macros, and blends each shaded quad onc
 stored fragment in four blend lanes. It is closed flat, as the level `crop`, on ASAP7 at
 900 MHz at the SS corner (0.63 V, 100 C).
 
-![crop after routing, release 1.1 (eco1-5)](runs/crop_eco1_route.png)
+![crop after routing, release 1.1 (eco1-7)](runs/crop_eco1_route.png)
 
-Release 1.1 is the current release. It makes a pointer field with a reserved bit set
-illegal (`doc/interface.rst`, Load checks and repair) and was made as an ECO on release
-1.0's signed-off database: 24 cells and 72 rerouted nets, with every other cell, wire,
-pin and the clock tree kept (`runs/eco1.rst`). Release 1.1 is **not signed off**. Its
-sign-off run `signoff-eco1-2` passed 27 checks, `frozen`, `equiv`, `rtl`, `gatesim`,
-`slack` and `goals` among them, and failed `routing` (30 corner and end-of-line markers)
-and `drc` (7 of M3.S.6), all between the ECO's new wires and wires that it kept; both
-stand in `signoff/pending`. The project's own checks pass on its database. One `make
-signoff` from a clean checkout with 1.0 and the ECO together has not been run yet: the
-ECO's runs used a copy of 1.0's release-run build.
+Release 1.1 is the current release and is **signed off**. It makes a pointer field with
+a reserved bit set illegal (`doc/interface.rst`, Load checks and repair) and was made as
+an ECO on release 1.0's signed-off database: 24 cells and 72 rerouted nets, with every
+other cell, wire, pin and the clock tree kept (`runs/eco1.rst`). Its release run, one
+`make signoff` from a clean checkout of 4b9f7d4 with an empty build folder, rebuilt
+1.0 and signed it off (`signoff-7`), then ran the ECO (`eco1-7`) and its sign-off
+`signoff-eco1-4`, which ended `SIGNOFF PASS crop-eco1: 29 passed` in both modes at SS,
+TT and FF; the project's own checks passed on both databases, and `make views` then
+built both releases' views.
 
 Release 1.0 is **signed off** and still builds byte for byte from this checkout, whose
 1.0 sources `make check-frozen` holds to `eco/frozen_1.0.sha256`. Its release run,
 one `make signoff` from a clean checkout of da95498, ended `signoff-5` with `SIGNOFF
 PASS crop: 28 passed` in both modes (`func` and `shift`) at SS, TT and FF, and its own
-checks passed (`doc/release.rst`, `runs/closure.rst`). The flow splits slow clock
+checks passed (`doc/release.rst`, `runs/closure.rst`). 1.1's release run rebuilt it
+and signed it off again with the same figures (`signoff-7`). The flow splits slow clock
 leaves, re-taps clock gates and delays early port registers behind clock buffers of
 their own; global routing repairs with a 20 ps hold margin at the macros and 20% slew
 margin; and an ECO stage on the routed database mends the last setup and hold misses by
@@ -34,28 +34,28 @@ records in `runs/`), and 1.0's where they differ.
 
 | Target | Specification | Measured (1.1) | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.6 ps, extracted (1.0: +4.9 ps) | `signoff-eco1-2` |
-| Hold at SS and FF | no negative slack | +2.1 ps at FF, +18.3 ps at SS (1.0: +2.5 and +18.4 ps) | `signoff-eco1-2` |
-| AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-eco1-2` |
-| `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-eco1-2` |
-| Slew, capacitance, fanout | Liberty's limits | no pin over, both modes | `signoff-eco1-2` |
-| Clock-pin slew | 60 ps at TT | worst 37.4 ps at TT, 41.9 ps at SS, extracted | `signoff-eco1-2`, `make eco1-own-checks` on `eco1-5` |
-| Port registers against the mean | 30 ps | 0 of 1,116 `clk` port registers over 30 ps: worst -20.6 ps at SS, +17.7 ps at FF; `aclk` +20.7 ps | `make eco1-own-checks` on `eco1-5` |
-| Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `signoff-eco1-2`, run `test=workload` |
-| Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `signoff-eco1-2`, run `test=workload` |
-| Cells | 50,000 estimated, 100,000 at most | 48,402 synthesized, 53,646 placed | `signoff-eco1-2` |
-| ECO size | the estimate from the patched synthesis: 237 added, 244 removed, 486 nets | 24 added, 0 removed, resized or moved, 72 nets rerouted | `signoff-eco1-2` (`frozen`) |
-| Kept layout | 1.0's ports, pins, outline, clock tree, placement and other wires | kept (`frozen` PASS; `compare_wires` PASS on every other net) | `signoff-eco1-2`, `make eco1-report` |
-| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-eco1-2` |
-| Routing, DRC | clean | **not met**: 30 router-rule markers and 7 M3.S.6 between new and kept wires (`signoff/pending`); LVS clean | `signoff-eco1-2` |
-| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS | `signoff-eco1-2` |
-| Power | workload run | 58.7 mW | `signoff-eco1-2` |
-| SLVT share | 25% of cells at most | 0.8% | `make eco1-own-checks` on `eco1-5` |
-| Scan | 8 chains, no chain across clocks | 1.0's chains; shift simulation 23,474 bits, 0 misses | `make eco1-own-checks` on `eco1-5` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff-eco1-2` |
+| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.6 ps, extracted (1.0: +4.9 ps) | `signoff-eco1-4` |
+| Hold at SS and FF | no negative slack | +2.4 ps at FF, +18.3 ps at SS (1.0: +2.5 and +18.4 ps) | `signoff-eco1-4` |
+| AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-eco1-4` |
+| `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-eco1-4` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over, both modes | `signoff-eco1-4` |
+| Clock-pin slew | 60 ps at TT | worst 37.4 ps at TT, 41.9 ps at SS, extracted | `signoff-eco1-4`, `make eco1-own-checks` on `eco1-7` |
+| Port registers against the mean | 30 ps | 0 of 1,116 `clk` port registers over 30 ps: worst -20.6 ps at SS, +17.7 ps at FF; `aclk` +20.7 ps | `make eco1-own-checks` on `eco1-7` |
+| Quad throughput | 2.0 cycles per quad at most | 2.0 (`bench_quad_cycles`) | `signoff-eco1-4`, run `test=workload` |
+| Read-modify-write | 10 cycles at most | 10 heavy, 8 light (`bench_rmw_cycles`) | `signoff-eco1-4`, run `test=workload` |
+| Cells | 50,000 estimated, 100,000 at most | 48,402 synthesized, 53,646 placed | `signoff-eco1-4` |
+| ECO size | the estimate from the patched synthesis: 237 added, 244 removed, 486 nets | 24 added, 0 removed, resized or moved, 72 nets rerouted | `signoff-eco1-4` (`frozen`) |
+| Kept layout | 1.0's ports, pins, outline, clock tree, placement and other wires | kept (`frozen` PASS; `compare_wires` PASS on every other net) | `signoff-eco1-4`, `make eco1-report` |
+| Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-eco1-4` |
+| Routing, DRC | clean | clean: 0 router violations, 0 DRC violations, LVS clean; the router's own check finds no marker between a new and a kept wire | `signoff-eco1-4`, `make eco1-markers` on `eco1-7` |
+| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS | `signoff-eco1-4` |
+| Power | workload run | 58.7 mW | `signoff-eco1-4` |
+| SLVT share | 25% of cells at most | 0.8% | `make eco1-own-checks` on `eco1-7` |
+| Scan | 8 chains, no chain across clocks | 1.0's chains; shift simulation 23,474 bits, 0 misses | `make eco1-own-checks` on `eco1-7` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff-eco1-4` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make eco1-function` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | 1.1's views built and checked (`check_views.py` PASS), every LEF pin equal to 1.0's (`compare_lef_pins.py` PASS); 1.0's views still build | `make views` on `eco1-5` |
-| Run record | `runs/signoff.csv` | written with `--record` (15 figures of `crop-eco1`) | `signoff-eco1-2` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | 1.1's views built and checked (`check_views.py` PASS), every LEF pin equal to 1.0's (`compare_lef_pins.py` PASS); 1.0's views still build | `make views` on `eco1-7` |
+| Run record | `runs/signoff.csv` | written with `--record` (15 figures of `crop-eco1`) | `signoff-eco1-4` |
 
 ## Running it
 
@@ -78,7 +78,7 @@ placement with the flow and floorplan checks, and `signoff run --early` on the p
 database. Coverage and mutants of 1.0 itself are not rerun in CI: its RTL and testbench
 are frozen byte for byte, which the first check confirms, and the patched copy that CI
 does run holds every 1.0 module with only the load's field check changed. `make
-signoff` runs them on 1.0 in full. `.ci/run` on a clean clone of cb50165 with an empty `HOME` took 17 min 22 s on this machine, with nothing else running (CI of the last 1.0 landing, which ran its checks one after another and had no ECO, took 22 min 21 s).
+signoff` runs them on 1.0 in full. `.ci/run` on a clean clone of 635773e with an empty `HOME` took 9 min 17 s on this machine, beside a flow run on four threads (on the machine of the earlier sessions, 17 min 22 s for cb50165 with nothing else running).
 
 | Target | What it does |
 |---|---|
