@@ -94,13 +94,14 @@ Views
 ``make views`` writes 1.1's hand-off views from the ECO's database into
 ``build/crop/views_1.1`` beside 1.0's, checks them as 1.0's are checked, and compares
 every pin of 1.1's abstract with 1.0's (``scripts/compare_lef_pins.py``).
-``make views`` on ``eco1-7`` printed, for 1.1:
+``make views`` after the release run (on ``eco1-7``, in 2 min 18 s for both releases)
+printed, for 1.1:
 
 .. code-block:: text
 
    check_views: crop.lef 231.66 x 115.83 um, 547 pins
-   check_views: crop_slow.lib port budgets at 536 ports, least margin in ps: hold 143.8 at s_axi_awvalid, output 192.8 at flush_data[49], setup 27.2 at flush_ready
-   check_views: crop_fast.lib port budgets at 536 ports, least margin in ps: hold 48.0 at s_axi_wdata[3], output 314.4 at flush_data[49], setup 200.7 at flush_ready
+   check_views: crop_slow.lib port budgets at 536 ports, least margin in ps: hold 143.8 at s_axi_awvalid, output 192.8 at flush_data[49], setup 27.3 at flush_ready
+   check_views: crop_fast.lib port budgets at 536 ports, least margin in ps: hold 48.0 at s_axi_wdata[3], output 314.3 at flush_data[49], setup 200.8 at flush_ready
    check_views: crop.spef 545 ports, 53965 nets
    check_views: PASS, every view is there and agrees with the netlist
    compare_lef_pins: 547 pins in build/crop/views/crop.lef, 547 in build/crop/views_1.1/crop.lef

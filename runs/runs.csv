@@ -68,4 +68,4 @@ signoff-eco1-3,sign-off run of eco1-6,4.6,0.0,2.4,,0,7435,"SIGNOFF FAIL crop-eco
 final-7,extraction at SS and FF,4.9,0.0,2.5,,,7432,"release run: make signoff on a clean clone of 4b9f7d4 with build/ empty; 1.0's 6_final.odb identical to final-6's (sha256)"
 signoff-7,sign-off run of final-7,4.9,0.0,2.5,,0,7432,"SIGNOFF PASS crop: 28 passed, in both modes at SS TT and FF; runs/signoff.csv rows of crop unchanged; own checks PASS"
 eco1-7,ECO on 1.0's final database,4.6,0.0,2.4,,0,7435,"release run, after signoff-7 in the same make signoff: route loop 31, 13, then 0 markers between an ECO net and another net, as in eco1-6; 6_final.odb identical to eco1-6's (sha256); compare_wires PASS"
-signoff-eco1-4,sign-off run of eco1-7,4.6,0.0,2.4,,0,7435,"SIGNOFF PASS crop-eco1: 29 passed, in both modes at SS TT and FF; frozen: 24 cells added, 0 removed, resized or moved, 72 nets rerouted; runs/signoff.csv rows of crop-eco1 written; own checks PASS"
+signoff-eco1-4,sign-off run of eco1-7,4.6,0.0,2.4,,0,7435,"SIGNOFF PASS crop-eco1: 29 passed, in both modes at SS TT and FF; frozen: 24 cells added, 0 removed, resized or moved, 72 nets rerouted; runs/signoff.csv rows of crop-eco1 written; own checks PASS; eco1-markers PASS (700 markers, 697 on 1.0, none between an ECO net and another net); make signoff 129 min 38 s in all; then make views PASS for both releases in 2 min 18 s, 547 LEF pins of 1.1 equal to 1.0's"
