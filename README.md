@@ -78,7 +78,7 @@ placement with the flow and floorplan checks, and `signoff run --early` on the p
 database. Coverage and mutants of 1.0 itself are not rerun in CI: its RTL and testbench
 are frozen byte for byte, which the first check confirms, and the patched copy that CI
 does run holds every 1.0 module with only the load's field check changed. `make
-signoff` runs them on 1.0 in full. `.ci/run` on a clean clone of 635773e with an empty `HOME` took 9 min 17 s on this machine, beside a flow run on four threads (on the machine of the earlier sessions, 17 min 22 s for cb50165 with nothing else running).
+signoff` runs them on 1.0 in full. `.ci/run` on a clean clone of 8b04ad4 with an empty `HOME` took 5 min 57 s on this machine with nothing else running, and 9 min 17 s for 635773e beside a flow run on four threads (on the machine of the earlier sessions, 17 min 22 s for cb50165).
 
 | Target | What it does |
 |---|---|
