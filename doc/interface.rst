@@ -141,7 +141,9 @@ Load checks and repair
 The load checks every pixel field of every pointer word. An illegal field is replaced by
 count 1 with every index 0, and ``POINTER_ERROR`` is set in ``ERROR``. For each pixel
 the load then stores the fragment colors of slots below the (possibly repaired) count as
-given and writes zero into every other slot.
+given and writes zero into every other slot. ``POINTER_ERROR`` is set within four ``clk``
+cycles of the edge that takes the pointer beat, so before the phase becomes ``BLEND``,
+unless ``rst_n`` resets the core in between.
 
 A field with any of bits 15:11 set is illegal from release 1.1 on, because a later
 revision of the tile format uses those bits and such a tile must not be taken silently.
@@ -330,13 +332,16 @@ takes that beat, once the beat is written. In ``BLEND``, ``quad_ready`` is high 
 the queue has room. A command takes effect on the clock edge that changes the phase. From the edge on which
 the phase becomes ``FLUSH``, ``quad_ready`` is low until the next ``BLEND`` phase.
 Every quad that the port took, before or after the command was written, is processed
-before the first flush beat. After the 1,152nd flush beat ``flush_valid`` is low. A
+before the first flush beat. After the 1,152nd flush beat ``flush_valid`` is low, and the
+phase becomes ``IDLE`` on the second ``clk`` edge after the edge that takes that beat. A
 flush reads the stored tile without changing it.
 
 A command takes effect at most 8 ``clk`` cycles after ``s_axi_bvalid`` rises for its
 write. A command in a
 phase that the table above does not name for it sets ``COMMAND_ERROR`` and changes
-nothing. So does a write with both command bits set.
+nothing. So does a write with both command bits set. A command is judged by the phase
+that it meets when it reaches the core, at most 8 ``clk`` cycles after ``s_axi_bvalid``
+rises, so one written close to a phase change may meet either phase.
 
 AXI4-Lite port
 --------------
@@ -372,7 +377,8 @@ SLVERR (``2'b10``). Every other access answers OKAY, except as stated for ``CMD`
      - ``CMD``
      - WO, reads 0
      - 0
-     - bit 0 LOAD, bit 1 FLUSH; a write with ``wstrb[0]`` low does nothing
+     - bit 0 LOAD, bit 1 FLUSH; a write with ``wstrb[0]`` low does nothing; a write
+       with neither bit set does nothing; bits 31:2 are ignored
    * - 0x008
      - ``STATUS``
      - RO
@@ -408,7 +414,7 @@ SLVERR (``2'b10``). Every other access answers OKAY, except as stated for ``CMD`
 
 The reset value of every state blends source over nothing: factor one for the source,
 zero for the destination, operation add. Unused bits read zero. ``STATUS`` busy is high
-while any quad is queued or in flight. ``STATUS`` and the counters are read from the core
+exactly while a quad is queued or in flight. ``STATUS`` and the counters are read from the core
 domain and may lag it by two ``clk`` cycles. An event that sets an ``ERROR`` bit in the
 same cycle as a write that clears it leaves the bit set. Writes to read-only registers
 are ignored and answer OKAY.
@@ -443,10 +449,10 @@ Resets
   cleared, and quads in flight are lost. The stored tile is undefined until the next
   load. ``QUAD_COUNT`` and ``HEAVY_COUNT`` clear.
 - The AXI4-Lite side keeps running. Blend states and ``ERROR`` keep their values.
-  ``STATUS`` reads phase 0 with bit 3 high from at most two ``aclk`` cycles after the
-  reset edge until at most two ``aclk`` cycles after the release edge.
-- A ``CMD`` write whose handshake falls while ``STATUS`` bit 3 reads high is dropped and
-  answered SLVERR. A command that has not taken effect by the reset edge is lost, so a
+  ``STATUS`` reads phase 0 with bit 3 high for a read whose handshake falls after the
+  reset edge and no later than the release edge, and a ``CMD`` write whose handshake
+  falls in that span is dropped and answered SLVERR.
+- A command that has not taken effect by the reset edge is lost, so a
   command written up to 8 ``clk`` cycles before it may or may not set
   ``COMMAND_ERROR``. The phase is ``IDLE`` after the release either way.
 
@@ -455,7 +461,8 @@ Resets
 - From the cycle after the reset edge, ``s_axi_awready``, ``s_axi_wready``,
   ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low. A transaction in
   progress is abandoned without a response. They stay low until the release edge.
-- Blend states, the staging word and ``ERROR`` return to their reset values.
+- Blend states, the staging word and ``ERROR`` return to their reset values. An
+  ``ERROR`` event between the reset edge and the release edge is lost.
 - ``quad_ready`` is low from the second ``clk`` cycle after the reset edge through the
   first ``clk`` cycle after the release edge, and no quad issues over the same span. The
   states return to their reset values on the first ``aclk`` edge after the reset edge,
@@ -464,7 +471,8 @@ Resets
   has issued or waits in the queue, finishes with the state it copied at acceptance.
   Quads accepted after the release copy the reset states.
 - The phase, the tile, a load or flush in progress and the counters are not affected.
-  A command whose write completed before the reset edge still takes effect.
+  A command whose write handshake falls before the reset edge still takes effect, even
+  though the reset abandons its response; one handshaken on the reset edge is lost.
 
 After either release edge, an access in the first cycle is handled as in normal
 operation.

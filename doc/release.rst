@@ -68,11 +68,12 @@ in both modes (``func`` and ``shift``) at SS, TT and FF. Among its checks and fi
    * - ``routing``, ``drc``, ``lvs``
      - 0 router violations, 0 violations of the kit's deck, LVS clean
    * - Setup slack at SS
-     - +4.6 ps (1.0: +4.9 ps)
+     - +4.6 ps (1.0: +4.9 ps); estimate: the worst path starts at a macro whose only timing view is typical, derated by 10%
    * - Hold slack at FF
      - +2.4 ps (1.0: +2.5 ps)
    * - Static IR drop, power
-     - 9.51 mV (1.36%) on VSS, 58.68 mW
+     - 9.51 mV (1.36%) on VSS, 58.68 mW; both are estimates: the macros' power rests on
+       their typical-only view and 3 mW a macro
    * - Own checks (``make eco1-own-checks``)
      - scan shift 23,474 bits with no miss, clock report, SLVT 0.8%, four-state check
        on the patched RTL: all PASS
@@ -139,7 +140,7 @@ The figures of that run, as the sign-off command printed them:
      - Result
    * - Setup slack at SS (``setup_slack_ns``)
      - 0 or more at 1.111 ns
-     - +4.9 ps (``setup_slack_ns=0.004931``)
+     - +4.9 ps (``setup_slack_ns=0.004931``); estimate: the worst path starts at a macro whose only timing view is typical, derated by 10%
    * - Hold slack, worst corner (``hold_slack_ns``)
      - 0 or more
      - +2.5 ps at FF (``hold_slack_ns=0.002539``), +18.4 ps at SS
@@ -157,10 +158,10 @@ The figures of that run, as the sign-off command printed them:
      - 26,833 um2 (231.660 x 115.830 um)
    * - Static IR drop (``drop/VDD``, ``drop/VSS``)
      - 3% per rail
-     - VDD 9.27 mV (1.32%), VSS 9.51 mV (1.36%)
+     - VDD 9.27 mV (1.32%), VSS 9.51 mV (1.36%); estimate: the macros' power rests on their typical-only view and 3 mW a macro
    * - Power on the workload run (``power_mw``)
      - recorded
-     - 58.67 mW
+     - 58.67 mW; estimate: the macros' power rests on their typical-only view and 3 mW a macro
 
 The run record ``runs/signoff.csv`` holds these figures, written with ``--record`` from
 the same run, and later runs are compared against it. The ``gatesim`` check ran every

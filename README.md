@@ -34,7 +34,7 @@ records in `runs/`), and 1.0's where they differ.
 
 | Target | Specification | Measured (1.1) | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.6 ps, extracted (1.0: +4.9 ps) | `signoff-eco1-4` |
+| Core clock, setup at SS | 1.111 ns (900 MHz) | WNS +4.6 ps, extracted (1.0: +4.9 ps); estimate: the worst path starts at a macro whose only timing view is typical, derated by 10% | `signoff-eco1-4` |
 | Hold at SS and FF | no negative slack | +2.4 ps at FF, +18.3 ps at SS (1.0: +2.5 and +18.4 ps) | `signoff-eco1-4` |
 | AXI4-Lite clock | 2.222 ns (450 MHz) | met | `signoff-eco1-4` |
 | `clk` to `aclk` port skew | allowed for on crossings | 25 ps either way in both modes | `signoff-eco1-4` |
@@ -48,8 +48,8 @@ records in `runs/`), and 1.0's where they differ.
 | Kept layout | 1.0's ports, pins, outline, clock tree, placement and other wires | kept (`frozen` PASS; `compare_wires` PASS on every other net) | `signoff-eco1-4`, `make eco1-report` |
 | Die outline | 2:1, long side south | 231.660 x 115.830 um (2.000), 26,833 um2, frozen | `signoff-eco1-4` |
 | Routing, DRC | clean | clean: 0 router violations, 0 DRC violations, LVS clean; the router's own check finds no marker between a new and a kept wire | `signoff-eco1-4`, `make eco1-markers` on `eco1-7` |
-| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS | `signoff-eco1-4` |
-| Power | workload run | 58.7 mW | `signoff-eco1-4` |
+| Static IR drop | 3% per rail, 3 mW a macro, bump pads as feeds | worst 9.27 mV (1.32%) on VDD, 9.51 mV (1.36%) on VSS; estimate: the macros' power rests on their typical-only view and 3 mW a macro | `signoff-eco1-4` |
+| Power | workload run | 58.7 mW; estimate: the macros' power rests on their typical-only view and 3 mW a macro | `signoff-eco1-4` |
 | SLVT share | 25% of cells at most | 0.8% | `make eco1-own-checks` on `eco1-7` |
 | Scan | 8 chains, no chain across clocks | 1.0's chains; shift simulation 23,474 bits, 0 misses | `make eco1-own-checks` on `eco1-7` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff-eco1-4` |
