@@ -205,7 +205,8 @@ early: $(RESULTS)/3_3_place_gp.odb
 
 # The README's test command
 # The function checks and the flow run side by side. Of release 1.0's frozen
-# sources, CI checks that they are unchanged, runs their bench, and builds
+# sources, CI checks that they are unchanged and that the check stops on a
+# changed constraint, runs their bench, and builds
 # the flow through global placement; coverage and mutants run on the patched
 # copy of release 1.1, which holds every 1.0 module.
 CI_LOG = build/ci
@@ -224,7 +225,7 @@ ci:
 	  echo "ci: FAIL (flow $$layout, function checks $$function)"; exit 1; fi; \
 	echo "ci: PASS"
 
-ci-function: check-frozen model-check xprop bench eco1-function
+ci-function: check-frozen check-frozen-fault model-check xprop bench eco1-function
 
 ci-layout: ci-flow early
 

@@ -1,5 +1,10 @@
-# Release 1.0's sources, byte for byte: rtl, tb, model, tests and flow at da95498
+# Release 1.0's sources, byte for byte, at da95498: rtl tb model tests flow constraints scripts design.json signoff/crop.toml signoff/crop.limits.toml signoff/crop_bumps.toml signoff/pending
+# Left out, because both releases share them and 1.1 changed them: Makefile scripts/views.mk scripts/check_views.py
 # Written by: make frozen-manifest
+cab628058ed715dd74a045095baf3e57b911fa4e52ddc367daa1774e963832c7  constraints/crop_flow.sdc
+a6f7ea8aaebdd42e1c56d9c3714a5fb73c683b15271f17bb074e4f45d49ef282  constraints/crop_func.sdc
+0768bfad67ed504bfa24577b21e3a64e2800e883cd17f4837d2aa3af1c08c2d3  constraints/crop_shift.sdc
+fe0539733c7c25ff8c88447065373c2bb3b52c8861cda3a61af1a4b98925f07a  design.json
 e255222d67534a503278364d132e1341aa340cb8a756751bfd50c8498d4a027b  flow/config.mk
 3c945570246b09b33c8ce40cbe666794218b65b8ace2db980e3f77c0a83f7ecb  flow/corner_report.tcl
 177c7ea23771b2fafa58f652e676c19f2086b0f5b51d0adf0e01b8ca37a214af  flow/cts.mk
@@ -49,6 +54,24 @@ f3be3cc2579402d5eed43771abadd23e6bade178b5d400db6aaae716b17d1011  rtl/crop_merge
 cc225ad7f43305bd957dab625e0dc8f1cf03e5a9d286eb1aad975c463116199d  rtl/crop_split_pixel.sv
 49511b42927cb0a6bd3f50f5c79c3dedbb65906259a79d4f131d48da361ea677  rtl/crop_sram_256x64.sv
 752a34c856ff63719f3087082cf0f5e597e1556813f5a7ce91b572effc5dcfa6  rtl/crop_store_access.sv
+16f1972a3725e122336e4688ed28718ddba05d6c9648627ca7d6d00f14262e5d  scripts/bump_sources.tcl
+4f48dab0315eeb7a9b5a2903f71a6dbc1198e13591537831fc28500547d4e96b  scripts/check_floorplan.tcl
+64a6dadf6a2a0650239c2d2732e8050a5c6eb81bf11863391d7a8cde2b88b4d3  scripts/check_flow.tcl
+36041b047bfef6dbca2d7f3eb11a9927fc4d9ba0988108d1af6650a9ee2250cd  scripts/clock_report.tcl
+bd25d8b7e896f03b87d2ebaab37eb1baac20a3c5ea2a735493f6e5ba8b327e18  scripts/compare_wires.tcl
+4634d67c0484df755d702ee654515831356181a889d2b45f6eb1c47c98a5190a  scripts/correlate.mk
+0507d510ca14c6b80f3bb9dc0918a47828a92b6267b7c23cd3a3b4dbdcb2c31a  scripts/correlate.tcl
+681a97442eb814cb3f6b3c94babc024b2a78b61b05ae8d9ccd0812b8aad680f0  scripts/eco.mk
+8530abd1c24dc924daa237d7b42aee8b694413b559619b2d1fff7aa9b0ff6d2d  scripts/macro_timing.tcl
+4683071731b70575225c787a844b859b89d3ad6aa693985941992056889328e6  scripts/own_checks.mk
+faf7938595b8130be12637be8e92a4f43fea54889a0cb3a525950a2781cb39c7  scripts/scan_chains.py
+ff0e7c6979562f680ad29061ee1805dfc770ff0ee9c36ddf98be451ebf138607  scripts/scan_shift_sim.sh
+72d72ae2e88fab086cbb2c566c5b54679e033542356503a17ec294a476ab433e  scripts/vt_share.tcl
+d17fa3de5c1fbff31aa5e0c11b9e189d6f86a46b2e0fddee2e2430db8fcfcfc4  scripts/xprop_check.sh
+8ff8a8f5e9600b13f64aa2987a54d742db270e735d86216ec3365a8362ea80b8  signoff/crop.limits.toml
+be0b070520091d3a30dc53cafc6530fe35d2c3810144a6c6fc01032af05c9f5c  signoff/crop.toml
+69d0217c0b5b6c89138d1956a10b897e1dd4ff2143937b699fa3f0d11829fb3e  signoff/crop_bumps.toml
+e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855  signoff/pending
 e92b7b436098a273ce86c89a52c2479f8c2683bdf2473ad126f2a33037bb1903  tb/crop_scan_tb.sv
 17d65818b3d539e6a4fed9488ac2994a3935442d513bd035f2602d1a22a7d8bf  tb/crop_tb.sv
 aec046fabc1f6c5be1f75de26e1f85fb98572c894749abc827dbbfe4c8e547b3  tb/crop_xprop_tb.sv

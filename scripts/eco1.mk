@@ -181,20 +181,46 @@ eco1-views: $(ECO1_RESULTS)/6_final.gds $(VIEWS)/crop.lef
 	  LOG_DIR=$(CURDIR)/$(ECO1_VIEWS)/logs
 	python3 scripts/compare_lef_pins.py $(VIEWS)/crop.lef $(ECO1_VIEWS)/crop.lef
 
-# 1.0's sources stay as released, so that make rebuilds its database
+# 1.0's sources stay as released, so that make rebuilds its database and its
+# sign-off reads what it read. The manifest holds every file of 1.0 that its
+# stages, own checks and sign-off read, except those that both releases share
+# and 1.1 changed: the Makefile, and the view writer and its check, which
+# build and check the views of both releases.
 RELEASE_1_0 = da95498
 FROZEN_MANIFEST = eco/frozen_1.0.sha256
+FROZEN_PATHS = rtl tb model tests flow constraints scripts design.json \
+  signoff/crop.toml signoff/crop.limits.toml signoff/crop_bumps.toml signoff/pending
+FROZEN_SHARED = Makefile scripts/views.mk scripts/check_views.py
+FROZEN_ROOT = .
 
-.PHONY: check-frozen frozen-manifest
+.PHONY: check-frozen frozen-manifest check-frozen-fault
 
 check-frozen:
-	@grep -v '^#' $(FROZEN_MANIFEST) | sha256sum --check --quiet --strict \
+	@grep -v '^#' $(abspath $(FROZEN_MANIFEST)) | (cd $(FROZEN_ROOT) && sha256sum --check --quiet --strict) \
 	  || { echo "check-frozen: FAIL, a source of release 1.0 changed"; exit 1; }
 	@echo "check-frozen: PASS, $$(grep -vc '^#' $(FROZEN_MANIFEST)) sources of release 1.0 unchanged"
 
 frozen-manifest:
-	{ echo "# Release 1.0's sources, byte for byte: rtl, tb, model, tests and flow at $(RELEASE_1_0)"; \
+	{ echo "# Release 1.0's sources, byte for byte, at $(RELEASE_1_0): $(FROZEN_PATHS)"; \
+	  echo "# Left out, because both releases share them and 1.1 changed them: $(FROZEN_SHARED)"; \
 	  echo "# Written by: make frozen-manifest"; \
-	  git ls-tree -r --name-only $(RELEASE_1_0) rtl tb model tests flow | while read -r file; do \
+	  git ls-tree -r --name-only $(RELEASE_1_0) $(FROZEN_PATHS) | grep -vxF $(addprefix -e ,$(FROZEN_SHARED)) | \
+	  while read -r file; do \
 	    git show $(RELEASE_1_0):"$$file" | sha256sum | sed "s|-$$|$$file|"; \
 	  done; } > $(FROZEN_MANIFEST)
+
+# Show that the check stops on a copy of the sources with the clk period of
+# the functional constraints changed from 1111 to 1250 ps.
+FROZEN_FAULT = build/faults/frozen
+
+check-frozen-fault:
+	rm -rf $(FROZEN_FAULT) && mkdir -p $(FROZEN_FAULT)
+	grep -v '^#' $(FROZEN_MANIFEST) | sed 's/^[0-9a-f]*  //' | xargs cp --parents -t $(FROZEN_FAULT)
+	sed -i 's/^create_clock -name clk -period 1111 /create_clock -name clk -period 1250 /' \
+	  $(FROZEN_FAULT)/constraints/crop_func.sdc
+	grep -q 'period 1250 ' $(FROZEN_FAULT)/constraints/crop_func.sdc
+	if $(MAKE) --no-print-directory check-frozen FROZEN_ROOT=$(FROZEN_FAULT) > $(FROZEN_FAULT)/check.log 2>&1; then \
+	  cat $(FROZEN_FAULT)/check.log; \
+	  echo "check-frozen-fault: FAIL, the check accepted a changed clk period"; exit 1; fi
+	grep "^constraints/crop_func.sdc: FAILED" $(FROZEN_FAULT)/check.log
+	@echo "check-frozen-fault: PASS, the check stopped on the changed constraint (log in $(FROZEN_FAULT)/check.log)"

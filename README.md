@@ -18,8 +18,13 @@ other cell, wire, pin and the clock tree kept (`runs/eco1.rst`). Its release run
 TT and FF; the project's own checks passed on both databases, and `make views` then
 built both releases' views.
 
-Release 1.0 is **signed off** and still builds byte for byte from this checkout, whose
-1.0 sources `make check-frozen` holds to `eco/frozen_1.0.sha256`. Its release run,
+Release 1.0 is **signed off** and still builds byte for byte from this checkout. `make
+check-frozen` holds every file of 1.0 that its stages, own checks and sign-off read to
+`eco/frozen_1.0.sha256`: RTL, testbench, model, cases, flow, constraints, scripts, the
+design description and the sign-off configuration. Three files are shared by both
+releases and changed for 1.1, so they are not frozen: the `Makefile` (1.1's targets),
+and `scripts/views.mk` and `scripts/check_views.py`, which write and check the views of
+both releases. Its release run,
 one `make signoff` from a clean checkout of da95498, ended `signoff-5` with `SIGNOFF
 PASS crop: 28 passed` in both modes (`func` and `shift`) at SS, TT and FF, and its own
 checks passed (`doc/release.rst`, `runs/closure.rst`). 1.1's release run rebuilt it
@@ -69,7 +74,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs two groups side by side. The function group checks that release 1.0's sources
-are unchanged (`make check-frozen`, against `eco/frozen_1.0.sha256`), runs the reference
+are unchanged (`make check-frozen`, against `eco/frozen_1.0.sha256`) and that the check
+stops on a copy with the `clk` period changed (`make check-frozen-fault`), runs the reference
 model's self-check, the four-state reset check in Icarus and 1.0's bench under
 `signoff`, then applies release 1.1's patches to a copy, runs the patched model's
 self-check, and runs `lock`, `design`, `bench`, `coverage` and `mutants` on the ECO's
@@ -93,7 +99,7 @@ signoff` runs them on 1.0 in full. `.ci/run` on a clean clone of 8b04ad4 with an
 | `make eco1` | release 1.1's ECO on 1.0's final database, into the flow variant `eco1`, through extraction, reports and GDS |
 | `make eco1-report`, `eco1-markers` | the ECO's wire comparison and the timing of its paths before and after, and the router's check on both databases |
 | `make eco1-signoff` | `make eco1` and `eco1-report`, then `signoff run signoff/crop_eco1.toml --record`, the project's own checks on the ECO's database and patched RTL, and `eco1-markers` |
-| `make check-frozen` | checks that release 1.0's sources are unchanged |
+| `make check-frozen` | checks that release 1.0's sources are unchanged; `make check-frozen-fault` shows it stopping on a copy with one constraint changed |
 | `make own-checks` | scan shift simulation, clock report, SLVT share and the four-state check on the latest database |
 | `make bench`, `mutants` | `signoff` on the sources only |
 | `make model` | the two Murphi models of the fragment store's access rules |
