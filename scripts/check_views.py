@@ -630,66 +630,254 @@ def check_gds(path, masters):
 
 # Constraints
 
+# The commands of the SDC format (Synopsys Design Constraints, version 2.1),
+# with the three general Tcl commands that it allows. A hand-off constraint
+# view uses these alone, so that any timer reads it: a procedure of this flow
+# or of the sign-off installation, and any source command, is refused.
+SDC_GENERAL = {"set", "expr", "list"}
+SDC_OBJECTS = {
+    "get_ports": "port", "all_inputs": "port", "all_outputs": "port", "get_pins": "pin", "get_clocks": "clock",
+    "all_clocks": "clock", "get_cells": "cell", "all_registers": "cell", "get_nets": "net",
+    "get_lib_cells": "lib_cell", "get_lib_pins": "lib_pin", "get_libs": "lib", "current_design": "design",
+}
+SDC_COMMANDS = {
+    "current_instance", "set_hierarchy_separator", "set_units",
+    "create_clock", "create_generated_clock", "group_path", "set_clock_gating_check", "set_clock_groups",
+    "set_clock_latency", "set_clock_sense", "set_sense", "set_clock_transition", "set_clock_uncertainty",
+    "set_data_check", "set_disable_timing", "set_false_path", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_max_delay", "set_max_time_borrow", "set_min_delay",
+    "set_min_pulse_width", "set_multicycle_path", "set_output_delay", "set_propagated_clock",
+    "set_case_analysis", "set_drive", "set_driving_cell", "set_fanout_load", "set_input_transition", "set_load",
+    "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area", "set_max_capacitance", "set_max_fanout",
+    "set_max_transition", "set_min_capacitance", "set_operating_conditions", "set_port_fanout_number",
+    "set_resistance", "set_timing_derate", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode",
+    "set_wire_load_model", "set_wire_load_selection_group", "create_voltage_area", "set_level_shifter_strategy",
+    "set_level_shifter_threshold", "set_max_dynamic_power", "set_max_leakage_power",
+}
+# Options of the port delay commands that take no value
+DELAY_FLAGS = {"-max", "-min", "-rise", "-fall", "-add_delay", "-clock_fall", "-level_sensitive",
+               "-network_latency_included", "-source_latency_included"}
+
+
 def glob_pattern(pattern):
     return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char)
                               for char in pattern) + "$")
 
 
-def check_sdc(path, ports):
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_instances(path):
+    """Instance name to the names of its connected pins, from the netlist."""
+    instances = {}
     text = path.read_text()
-    clocks = dict(re.findall(r"create_clock\s+-name\s+(\w+)\s+.*?\[get_ports\s+\{?(\w+)\}?\]", text))
+    for name, body in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\((\s*\..*?)\);", text, re.M | re.S):
+        instances[name[1:] if name.startswith("\\") else name] = set(re.findall(r"\.(\w+)\s*\(", body))
+    return instances
+
+
+class Objects:
+    """What an object command returned: its kind and the names or patterns it was given."""
+
+    prefix = "\u0001sdc-objects\u0001"
+
+    @classmethod
+    def token(cls, kind, names):
+        return cls.prefix + kind + "\u0001" + "\u0002".join(names)
+
+    @classmethod
+    def parse(cls, value):
+        if not value.startswith(cls.prefix):
+            return None
+        kind, _, names = value[len(cls.prefix):].partition("\u0001")
+        return kind, names.split("\u0002") if names else []
+
+
+def run_sdc(path, ports, instances, masters):
+    """Evaluate the SDC in a Tcl interpreter that holds only SDC's commands.
+
+    Returns the commands that it ran, each as (line, name, arguments), with
+    every object argument as an Objects token. Object names are checked against
+    the netlist as they are met."""
+    import tkinter
+
+    tcl = tkinter.Tcl()
+    tcl.eval("interp create -safe sdc")
+    for command in tcl.eval("interp eval sdc {info commands}").split():
+        if command not in SDC_GENERAL:
+            tcl.eval(f"interp hide sdc {command}")
+    calls = []
+    clocks = set()
+    port_names = set(ports) | {re.sub(r"\[\d+\]$", "", port) for port in ports}
+    state = {"line": 0}
+
+    def objects(name, arguments):
+        kind = SDC_OBJECTS[name]
+        line = state["line"]
+        patterns = []
+        skip = False
+        for argument in arguments:
+            if skip:
+                skip = False
+            elif argument in ("-filter", "-of_objects", "-hierarchical_separator"):
+                skip = True
+            elif not argument.startswith("-"):
+                patterns.extend(tcl.splitlist(argument))
+        if name in ("all_inputs", "all_outputs", "all_clocks", "all_registers", "current_design"):
+            return Objects.token(kind, ["*"] if name != "current_design" else [DESIGN])
+        for pattern in patterns:
+            if kind == "port" and not any(glob_pattern(pattern).match(port) for port in port_names):
+                fail(f"{path.name} line {line} names port {pattern}, which the netlist lacks")
+            elif kind == "clock" and not any(glob_pattern(pattern).match(clock) for clock in clocks):
+                fail(f"{path.name} line {line} names clock {pattern} before creating it")
+            elif kind == "pin":
+                parts = re.split(r"(?<!\\)/", pattern)
+                instance, pin = unescape("/".join(parts[:-1])), parts[-1]
+                if instance not in instances:
+                    fail(f"{path.name} line {line} names pin {pattern}, whose instance the netlist lacks")
+                elif pin not in instances[instance]:
+                    fail(f"{path.name} line {line} names pin {pattern}, which {instance} lacks in the netlist")
+            elif kind == "lib_cell" and pattern.split("/")[-1] not in masters:
+                fail(f"{path.name} line {line} names library cell {pattern}, which the netlist does not use")
+        return Objects.token(kind, patterns)
+
+    def call(name, *arguments):
+        if name in SDC_OBJECTS:
+            return objects(name, arguments)
+        calls.append((state["line"], name, list(arguments)))
+        if name == "create_clock" and "-name" in arguments:
+            clocks.add(arguments[arguments.index("-name") + 1])
+        return ""
+
+    tcl.createcommand("sdc_call", call)
+    for command in SDC_COMMANDS | set(SDC_OBJECTS):
+        tcl.eval(f"interp alias sdc {command} {{}} sdc_call {command}")
+
+    # Evaluate one complete command at a time, so that every refusal is named
+    pending, first = "", 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not pending and (not line.strip() or line.lstrip().startswith("#")):
+            continue
+        if not pending:
+            first = number
+        pending += line + "\n"
+        if not tcl.call("info", "complete", pending) or pending.rstrip("\n").endswith("\\"):
+            continue
+        state["line"] = first
+        words = pending.split()
+        try:
+            tcl.call("interp", "eval", "sdc", pending)
+        except tkinter.TclError as error:
+            if words and words[0] == "source":
+                fail(f"{path.name} line {first} sources {' '.join(words[1:])}, a file outside the hand-off")
+            else:
+                fail(f"{path.name} line {first}: {error}")
+        pending = ""
+    if pending:
+        fail(f"{path.name} ends inside an unfinished command from line {first}")
+    return calls
+
+
+def delay_arguments(arguments):
+    """Value, options and target of a set_input_delay or set_output_delay."""
+    options, values, index = {}, [], 0
+    while index < len(arguments):
+        argument = arguments[index]
+        if argument in DELAY_FLAGS:
+            options[argument] = True
+        elif argument in ("-clock", "-reference_pin") and index + 1 < len(arguments):
+            options[argument] = arguments[index + 1]
+            index += 1
+        else:
+            values.append(argument)
+        index += 1
+    return options, values
+
+
+def check_sdc(path, ports, instances, masters):
+    """Read an SDC view. Returns its clocks {name: port} and its budgets."""
+    calls = run_sdc(path, ports, instances, masters)
+    clocks, periods = {}, {}
+    uncertainty = {"setup": {}, "hold": {}}
+    delays = {kind: {"max": {}, "min": {}} for kind in ("input", "output")}
+    references = set()
+    for line, name, arguments in calls:
+        if name == "create_clock":
+            targets = [Objects.parse(argument) for argument in arguments]
+            targets = [target for target in targets if target and target[0] == "port"]
+            if "-name" not in arguments or "-period" not in arguments or len(targets) != 1 or len(targets[0][1]) != 1:
+                fail(f"{path.name} line {line} creates a clock that this check cannot read")
+                continue
+            clock = arguments[arguments.index("-name") + 1]
+            port = targets[0][1][0]
+            clocks[clock] = port
+            periods[clock] = float(arguments[arguments.index("-period") + 1])
+            if ports.get(port) != "input":
+                fail(f"{path.name} clock {clock} is on {port}, which is no input of the netlist")
+        elif name == "set_clock_uncertainty" and not any(re.match(r"-(rise_|fall_)?(from|to)$", argument)
+                                                            for argument in arguments):
+            for side in ("setup", "hold"):
+                if f"-{side}" in arguments:
+                    value = float(arguments[arguments.index(f"-{side}") + 1])
+                    patterns = [pattern for target in filter(None, map(Objects.parse, arguments))
+                                for pattern in target[1]] + [argument for argument in arguments if argument in clocks]
+                    for pattern in patterns:
+                        for clock in clocks:
+                            if glob_pattern(pattern).match(clock):
+                                uncertainty[side][clock] = value
+        elif name in ("set_input_delay", "set_output_delay"):
+            kind = name.split("_")[1]
+            options, values = delay_arguments(arguments)
+            targets = [Objects.parse(value) for value in values]
+            numbers = [value for value, target in zip(values, targets) if target is None]
+            targets = [target for target in targets if target]
+            clock = options.get("-clock", "")
+            clock = (Objects.parse(clock) or ("clock", [clock]))[1]
+            try:
+                value = float(numbers[0]) if len(numbers) == 1 else None
+            except ValueError:
+                value = None
+            if value is None or len(targets) != 1 or targets[0][0] != "port" or len(clock) != 1:
+                fail(f"{path.name} line {line} has a {name} that is not one number, one clock and ports: "
+                     f"{' '.join(arguments)}")
+                continue
+            clock = clock[0]
+            if clock not in periods:
+                fail(f"{path.name} line {line} times ports on {clock}, which it does not create")
+                continue
+            if "-reference_pin" in options:
+                references.add(Objects.parse(options["-reference_pin"])[1][0]
+                               if Objects.parse(options["-reference_pin"]) else options["-reference_pin"])
+            sides = [side for side in ("max", "min") if options.get(f"-{side}")] or ["max", "min"]
+            for pattern in targets[0][1]:
+                for port in ports:
+                    if glob_pattern(pattern).match(port):
+                        for side in sides:
+                            known = delays[kind][side].get(port)
+                            pick = max if side == "max" else min
+                            delays[kind][side][port] = (clock, value if known is None else pick(known[1], value))
     if not clocks:
         fail(f"{path.name} creates no clock on a port")
-    for name, port in clocks.items():
-        if ports.get(port) != "input":
-            fail(f"{path.name} clock {name} is on {port}, which is no input of the netlist")
-    names = set(ports) | {re.sub(r"\[\d+\]$", "", port) for port in ports}
-    for found in re.findall(r"get_ports\s+(\{[^}]*\}|[^\]\s]+)", text):
-        for pattern in found.strip("{}").split():
-            if not any(glob_pattern(pattern).match(name) for name in names):
-                fail(f"{path.name} names port {pattern}, which the netlist lacks")
-    for sourced in re.findall(r"^\s*source\s+(\S+)", text, re.M):
-        if "$" not in sourced and not pathlib.Path(sourced).exists():
-            fail(f"{path.name} sources {sourced}, which does not exist")
-    print(f"check_views: {path.name} clocks {', '.join(f'{name} on {port}' for name, port in clocks.items())}")
-    return clocks
-
-
-def read_budgets(path, ports):
-    """Clock periods, uncertainty and the port delays of the constraints, in ps."""
-    text = path.read_text()
-    periods = {name: float(period)
-               for name, period in re.findall(r"create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)", text)}
-    uncertainty = {side: float(value) for side, value in
-                   re.findall(r"^\s*set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s+\[all_clocks\]", text, re.M)}
     for side in ("setup", "hold"):
-        if side not in uncertainty:
-            fail(f"{path.name} sets no {side} uncertainty on every clock")
-            uncertainty[side] = 0.0
+        for clock in clocks:
+            if clock not in uncertainty[side]:
+                fail(f"{path.name} sets no {side} uncertainty on {clock}")
+    worst = {side: max(values.values(), default=0.0) for side, values in uncertainty.items()}
 
-    # Follow the variables that name a reference clock or a list of ports
-    references = dict(re.findall(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]", text, re.M))
-    lists = dict(re.findall(r"^\s*set\s+(\w+)\s+\[get_ports\s+(\{[^}]*\}|[^\]\s]+)\]", text, re.M))
-    delays = {kind: {"max": {}, "min": {}} for kind in ("input", "output")}
-    for kind, arguments in re.findall(r"^\s*set_(input|output)_delay\s+(.*)$", text, re.M):
-        clock = re.search(r"\{\*\}\$(\w+)|-clock\s+(\w+)", arguments)
-        side = re.search(r"-(max|min)\s+([-\d.]+)", arguments)
-        target = re.search(r"\[get_ports\s+(\{[^}]*\}|[^\]\s]+)\]\s*$|\$(\w+)\s*$", arguments)
-        if not clock or not side or not target:
-            fail(f"{path.name} has a set_{kind}_delay that this check cannot read: {arguments.strip()}")
+    # Every port but the clocks has a budget on both sides
+    for port, direction in sorted(ports.items()):
+        if port in clocks.values():
             continue
-        clock = references.get(clock.group(1), clock.group(1)) if clock.group(1) else clock.group(2)
-        patterns = target.group(1) if target.group(1) else lists.get(target.group(2), "")
-        if clock not in periods:
-            fail(f"{path.name} times {patterns} on {clock}, which it does not create")
-            continue
-        for pattern in patterns.strip("{}").split():
-            for port in ports:
-                if glob_pattern(pattern).match(port):
-                    delays[kind][side.group(1)][port] = (clock, float(side.group(2)))
+        kind = "input" if direction == "input" else "output"
+        for side in ("max", "min"):
+            if port not in delays[kind][side]:
+                fail(f"{path.name} gives {port} no {side} {kind} delay")
     counts = ", ".join(f"{len(delays[kind]['max'])} {kind}s" for kind in delays)
-    print(f"check_views: {path.name} port budgets for {counts}")
-    return periods, uncertainty, delays
+    print(f"check_views: {path.name} {len(calls)} commands, clocks "
+          f"{', '.join(f'{name} on {port}' for name, port in clocks.items())}, port budgets for {counts}, "
+          f"reference pins {', '.join(sorted(references)) or 'none'}")
+    return clocks, (periods, worst, delays)
 
 
 # Figures
@@ -742,17 +930,19 @@ def main():
     # Take the ports from the netlist
     if "crop.v" not in present:
         fail("no netlist, so no port list to check the other views against")
-        ports, masters = {}, set()
+        ports, masters, instances = {}, set(), {}
     else:
         ports, masters = read_netlist(present["crop.v"])
+        instances = read_instances(present["crop.v"])
         check_interface(ports)
-        print(f"check_views: crop.v {len(ports)} port bits, {len(masters)} masters")
+        print(f"check_views: crop.v {len(ports)} port bits, {len(masters)} masters, {len(instances)} instances")
 
     # Compare each view with the netlist
     if ports:
-        clocks = check_sdc(present["crop.sdc"], ports) if "crop.sdc" in present else {}
+        clocks, budgets = check_sdc(present["crop.sdc"], ports, instances, masters) \
+            if "crop.sdc" in present else ({}, None)
         if "crop_shift.sdc" in present:
-            check_sdc(present["crop_shift.sdc"], ports)
+            check_sdc(present["crop_shift.sdc"], ports, instances, masters)
         if "crop.lef" in present:
             check_lef(present["crop.lef"], ports)
         reasons = {}
@@ -765,8 +955,8 @@ def main():
             name = f"crop_{corner}.lib"
             libraries[corner] = check_liberty(present[name], ports, clocks) if name in present else (None, {})
         check_corners(libraries)
-        if "crop.sdc" in present and clocks:
-            check_budgets(libraries, read_budgets(present["crop.sdc"], ports), ports, clocks)
+        if budgets and clocks:
+            check_budgets(libraries, budgets, ports, clocks)
         if "crop.spef" in present:
             check_spef(present["crop.spef"], ports)
         if "crop.gds" in present:

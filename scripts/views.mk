@@ -6,10 +6,11 @@ VIEWS = $(BUILD)/views
 VIEW_RESULTS = $(RESULTS)
 VIEW_FILES = $(addprefix $(VIEWS)/crop,.gds .lef _slow.lib _fast.lib .v .spef .sdc _shift.sdc)
 VIEW_INPUTS = $(VIEW_RESULTS)/6_final.gds flow/views.tcl constraints/crop_func.sdc
-VIEW_SESSION = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-  CROP_VIEWS_ODB=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb \
+VIEW_DATABASE = CROP_VIEWS_ODB=$(CURDIR)/$(VIEW_RESULTS)/6_final.odb \
   CROP_VIEWS_SPEF=$(CURDIR)/$(VIEW_RESULTS)/6_final.spef \
   CROP_VIEWS_DIR=$(CURDIR)/$(VIEWS)
+VIEW_SESSION = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl $(VIEW_DATABASE)
+VIEW_SDC_SESSION = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl $(VIEW_DATABASE)
 
 .PHONY: views check-views
 
@@ -32,14 +33,16 @@ $(VIEWS)/crop.spef: $(VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $(VIEW_RESULTS)/6_final.spef $@
 
-# Functional and scan shift constraints as committed
-$(VIEWS)/crop.sdc: constraints/crop_func.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# Functional and scan shift constraints, each read in a session on the final
+# database and written back with every port delay resolved, so that they need
+# nothing outside the hand-off
+$(VIEWS)/crop.sdc: $(VIEW_RESULTS)/6_final.gds flow/views_sdc.tcl constraints/crop_func.sdc
+	rm -f $@
+	$(VIEW_SDC_SESSION) CROP_VIEWS_MODE=func RUN_LOG_NAME_STEM=views_sdc_func run
 
-$(VIEWS)/crop_shift.sdc: constraints/crop_shift.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(VIEWS)/crop_shift.sdc: $(VIEW_RESULTS)/6_final.gds flow/views_sdc.tcl constraints/crop_shift.sdc
+	rm -f $@
+	$(VIEW_SDC_SESSION) CROP_VIEWS_MODE=shift RUN_LOG_NAME_STEM=views_sdc_shift run
 
 # Timing models, each corner in a session of its own. The slow session also
 # writes the abstract.
@@ -65,6 +68,23 @@ check-views-fault: $(VIEW_FILES)
 	  echo "check-views-fault: FAIL, the check accepted a LEF without quad_data[0]"; exit 1; fi
 	grep "lacks pin quad_data\[0\]" $(VIEWS_FAULT)/check.log
 	@echo "check-views-fault: PASS, the check stopped on the missing pin (log in $(VIEWS_FAULT)/check.log)"
+
+# Show that the check stops on constraint views copied from the committed
+# constraints, which source the sign-off installation and count their port
+# delays through its procedure, on a copy of the views.
+.PHONY: check-sdc-fault
+
+check-sdc-fault: $(VIEW_FILES)
+	rm -rf $(VIEWS_FAULT)/sdc && mkdir -p $(VIEWS_FAULT)/sdc
+	cp $(VIEW_FILES) $(VIEWS_FAULT)/sdc
+	cp constraints/crop_func.sdc $(VIEWS_FAULT)/sdc/crop.sdc
+	cp constraints/crop_shift.sdc $(VIEWS_FAULT)/sdc/crop_shift.sdc
+	if python3 scripts/check_views.py $(VIEWS_FAULT)/sdc > $(VIEWS_FAULT)/sdc/check.log; then \
+	  echo "check-sdc-fault: FAIL, the check accepted the committed constraints as views"; exit 1; fi
+	grep "crop.sdc line [0-9]* sources /opt/signoff/sdc.tcl, a file outside the hand-off" $(VIEWS_FAULT)/sdc/check.log
+	grep "crop_shift.sdc line [0-9]* sources /opt/signoff/sdc.tcl, a file outside the hand-off" $(VIEWS_FAULT)/sdc/check.log
+	grep -m1 'crop.sdc line [0-9]*: invalid command name "at_mean_arrival"' $(VIEWS_FAULT)/sdc/check.log
+	@echo "check-sdc-fault: PASS, the check stopped on the source line and the unknown command (log in $(VIEWS_FAULT)/sdc/check.log)"
 
 # Show that the check stops on an abstract with two south pins swapped and on a
 # timing model with one setup arc too slow for its budget, each on a copy of
