@@ -143,9 +143,45 @@ View                Content
 ``crop_fast.lib``   timing model at FF, written in a session with only FF loaded
 ``crop.v``          the final netlist
 ``crop.spef``       the extracted parasitics, for SS and FF alike
-``crop.sdc``        the functional constraints
-``crop_shift.sdc``  the scan shift constraints
+``crop.sdc``        the functional constraints, plain SDC with every port delay resolved
+``crop_shift.sdc``  the scan shift constraints, written the same way
 ==================  ==============================================================
+
+The two constraint views need nothing outside the hand-off. One OpenROAD session for each
+mode (``flow/views_sdc.tcl``) reads the block's constraints on the final database and
+its SPEF, with SS and FF loaded, as sign-off reads them once the tree is built, and
+writes them back with ``write_sdc``: clocks, uncertainty, derates, drive, load, case
+analysis and each port delay as a number in ps. Each port budget counts from the mean
+clock arrival at the block's registers, so each port delay names as its
+``-reference_pin`` the clock pin of the register whose insertion lies nearest its clock's
+mean at both SS and FF, a pin of the delivered netlist. The header of each view names the
+two pins with their insertion and the mean at each corner. The view check evaluates each
+constraint view in a Tcl interpreter that holds only the commands of the SDC format and
+its ``set``, ``expr`` and ``list``, so a ``source`` line or any other command fails it,
+as does a port, pin, clock or library cell that the netlist lacks.
+
+In the views that ``make views`` built on ``final-8`` (1.0) and ``eco1-8`` (1.1), the
+reference pins are the same in both modes and both releases, with these insertions in
+1.1 (1.0's differ only at FF on ``clk``: 214.2 and 214.2 ps):
+
+=========  ================================================  ===============  ===============
+Clock      Reference pin                                     SS: pin, mean    FF: pin, mean
+=========  ================================================  ===============  ===============
+``clk``    ``u_flush.held_pointer[1]$_DFF_P_/CLK``           340.7, 341.1 ps  214.1, 214.1 ps
+``aclk``   ``u_axi_regs.g_state[8].control[6]$_DFF_P_/CLK``  346.7, 346.7 ps  208.4, 208.4 ps
+=========  ================================================  ===============  ===============
+
+These insertions are the sign-off installation's mean of the early and late arrival,
+with the derates of the constraints, so they read a few ps below the clock report's
+figures above. OpenSTA 3.1.0 (``sta``), given only 1.1's netlist, SPEF, ``crop.sdc``, the
+platform's SS Liberty and the macro's view, read the view without an error and gave a
+worst setup slack of +4.62 ps and a worst hold slack of +18.35 ps at SS, against
+sign-off's +4.6 and +18.3 ps. With
+``crop_shift.sdc`` it found no path from ``quad_valid`` or to ``flush_valid``: OpenSTA
+passes no rising edge through a clock gate whose test enable is held at 1, so under scan
+shift it leaves every register behind a gate unclocked, the ``clk`` reference pin among
+them. Time scan shift with a timer that passes the clock through the gate while its test
+enable is high.
 
 The platform's extraction rules (``rcx_patterns.rules``) describe one corner, so one
 SPEF carries the wires' resistance and capacitance for both SS and FF; the corners differ

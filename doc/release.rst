@@ -23,9 +23,13 @@ no register was added (Angelfish-CROP interface, Load checks and repair).
 How it was made
 ~~~~~~~~~~~~~~~
 
-The change is an ECO on 1.0's final database, so that 1.0's RTL, testbench and flow stay
-as released and ``make`` still rebuilds 1.0 byte for byte (``make check-frozen`` compares
-them with ``eco/frozen_1.0.sha256``). ``eco/`` holds the RTL change, the reference
+The change is an ECO on 1.0's final database, so that 1.0's sources stay as released
+and ``make`` still rebuilds 1.0 byte for byte. ``make check-frozen`` compares every file
+of 1.0 that its stages, own checks and sign-off read (RTL, testbench, model, cases, flow,
+constraints, scripts, design description and sign-off configuration) with
+``eco/frozen_1.0.sha256``. The ``Makefile``, ``scripts/views.mk`` and
+``scripts/check_views.py`` are shared by both releases and changed for 1.1, and are not
+frozen. ``eco/`` holds the RTL change, the reference
 model and its self-check, the case generator and the testbench as patches that ``make
 eco1-sources`` applies to a copy in ``build/eco1``, where the twelfth bench run
 ``test=reserved`` and the changed pointer case are generated. ``make eco1`` finds the
@@ -95,11 +99,14 @@ Views
 ``make views`` writes 1.1's hand-off views from the ECO's database into
 ``build/crop/views_1.1`` beside 1.0's, checks them as 1.0's are checked, and compares
 every pin of 1.1's abstract with 1.0's (``scripts/compare_lef_pins.py``).
-``make views`` after the release run (on ``eco1-7``, in 2 min 18 s for both releases)
-printed, for 1.1:
+``make views`` on ``final-8`` and ``eco1-8``, which rebuilt both releases' layouts with
+the figures and layout pictures of ``final-7`` and ``eco1-7``, took 5 min 13 s for both
+releases beside a CI run and printed for 1.1:
 
 .. code-block:: text
 
+   check_views: crop.sdc 1663 commands, clocks clk on clk, aclk on aclk, port budgets for 363 inputs, 180 outputs, reference pins u_axi_regs.g_state[8].control[6]$_DFF_P_/CLK, u_flush.held_pointer[1]$_DFF_P_/CLK
+   check_views: crop_shift.sdc 1663 commands, clocks clk on clk, aclk on aclk, port budgets for 363 inputs, 180 outputs, reference pins u_axi_regs.g_state[8].control[6]$_DFF_P_/CLK, u_flush.held_pointer[1]$_DFF_P_/CLK
    check_views: crop.lef 231.66 x 115.83 um, 547 pins
    check_views: crop_slow.lib port budgets at 536 ports, least margin in ps: hold 143.8 at s_axi_awvalid, output 192.8 at flush_data[49], setup 27.3 at flush_ready
    check_views: crop_fast.lib port budgets at 536 ports, least margin in ps: hold 48.0 at s_axi_wdata[3], output 314.3 at flush_data[49], setup 200.8 at flush_ready
@@ -210,8 +217,8 @@ View                Content
 ``crop_fast.lib``   timing model at FF, written in a session with only FF loaded
 ``crop.v``          the final netlist
 ``crop.spef``       the extracted parasitics, for SS and FF alike
-``crop.sdc``        the functional constraints
-``crop_shift.sdc``  the scan shift constraints
+``crop.sdc``        the functional constraints, plain SDC with every port delay resolved
+``crop_shift.sdc``  the scan shift constraints, written the same way
 ==================  ===============================================================
 
 The kit gives the fragment-store macro as an abstract and a typical Liberty view only,
@@ -228,31 +235,44 @@ To rebuild the views, run the flow and the sign-off, then write and check the vi
    make views
 
 ``make signoff`` builds every stage to GDS under ``build/crop``, runs the sign-off
-command and then the project's own checks. ``make views`` copies the GDS, netlist,
-parasitics and both modes' constraints, writes the abstract and the two timing models in
-one OpenROAD session for each corner, and runs ``scripts/check_views.py`` on the result.
-The check compares every view with the netlist's ports, holds the south pins to the
-crossbar's order and the west pins to their planned order, and holds every port arc of
-both timing models to the port budgets of the constraints.
+command and then the project's own checks. ``make views`` copies the GDS, netlist and
+parasitics, writes the abstract and the two timing models in one OpenROAD session for
+each corner, writes each mode's constraints in one session for each mode, and runs
+``scripts/check_views.py`` on the result. The constraint views are read on the final
+database and written back with every port delay a number against a register clock pin of
+the netlist, so that they source nothing (Angelfish-CROP integration notes, Views). The
+check compares every view with the netlist's ports, holds the south pins to the
+crossbar's order and the west pins to their planned order, evaluates each constraint
+view with only the commands of the SDC format, and holds every port arc of both timing
+models to the port budgets of the functional constraints.
 
 You can show that the view check stops on a bad view with ``make check-views-fault``
 (an abstract without ``quad_data[0]``), ``make check-pin-order-fault`` (two south pins
-swapped) and ``make check-budget-fault`` (one setup arc too slow for its budget). Each
+swapped), ``make check-budget-fault`` (one setup arc too slow for its budget) and ``make
+check-sdc-fault`` (the committed constraints copied as the constraint views, which
+source the sign-off installation and count their port delays through its procedure). Each
 works on a copy of the views under ``build/faults/views`` and ends with a PASS line.
 
-The hand-off views of 1.0 were built by ``make views`` on ``final-5`` in the checkout of
-the release run (da95498), and the check printed:
+The hand-off views of 1.0 that ``make views`` built on ``final-8``, in the run above,
+passed the check, which printed:
 
 .. code-block:: text
 
    check_views: 8 of 8 views in build/crop/views
-   check_views: crop.v 545 port bits, 132 masters
-   check_views: crop.sdc clocks clk on clk, aclk on aclk
-   check_views: crop_shift.sdc clocks clk on clk, aclk on aclk
+   check_views: crop.v 545 port bits, 132 masters, 53631 instances
+   check_views: crop.sdc 1663 commands, clocks clk on clk, aclk on aclk, port budgets for 363 inputs, 180 outputs, reference pins u_axi_regs.g_state[8].control[6]$_DFF_P_/CLK, u_flush.held_pointer[1]$_DFF_P_/CLK
+   check_views: crop_shift.sdc 1663 commands, clocks clk on clk, aclk on aclk, port budgets for 363 inputs, 180 outputs, reference pins u_axi_regs.g_state[8].control[6]$_DFF_P_/CLK, u_flush.held_pointer[1]$_DFF_P_/CLK
    check_views: crop.lef 231.66 x 115.83 um, 547 pins
    check_views: crop.lef pin order checked, 418 south pins west to east on M5, 127 west pins south to north on M4
+   check_views: no arc expected at scan_en: held low by case analysis
+   check_views: no arc expected at s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]: address bits 1:0 are ignored
+   check_views: no arc expected at s_axi_bresp[0], s_axi_rresp[0]: constant, as OKAY and SLVERR both have bit 0 low
+   check_views: crop_slow.lib 547 pins, 898 timing groups
+   check_views: crop_fast.lib 547 pins, 898 timing groups
+   check_views: fast clock-to-output at most 0.64 of slow at 178 outputs
    check_views: crop_slow.lib port budgets at 536 ports, least margin in ps: hold 143.8 at s_axi_awvalid, output 192.7 at flush_data[49], setup 27.1 at flush_ready
    check_views: crop_fast.lib port budgets at 536 ports, least margin in ps: hold 48.0 at s_axi_wdata[3], output 314.2 at flush_data[49], setup 200.6 at flush_ready
    check_views: crop.spef 545 ports, 53941 nets
    check_views: note, crop.gds references fakeram_256x64, for which the kit has no layout
+   check_views: crop.gds 171 structures
    check_views: PASS, every view is there and agrees with the netlist

@@ -69,3 +69,6 @@ final-7,extraction at SS and FF,4.9,0.0,2.5,,,7432,"release run: make signoff on
 signoff-7,sign-off run of final-7,4.9,0.0,2.5,,0,7432,"SIGNOFF PASS crop: 28 passed, in both modes at SS TT and FF; runs/signoff.csv rows of crop unchanged; own checks PASS"
 eco1-7,ECO on 1.0's final database,4.6,0.0,2.4,,0,7435,"release run, after signoff-7 in the same make signoff: route loop 31, 13, then 0 markers between an ECO net and another net, as in eco1-6; 6_final.odb identical to eco1-6's (sha256); compare_wires PASS"
 signoff-eco1-4,sign-off run of eco1-7,4.6,0.0,2.4,,0,7435,"SIGNOFF PASS crop-eco1: 29 passed, in both modes at SS TT and FF; frozen: 24 cells added, 0 removed, resized or moved, 72 nets rerouted; runs/signoff.csv rows of crop-eco1 written; own checks PASS; eco1-markers PASS (700 markers, 697 on 1.0, none between an ECO net and another net); make signoff 129 min 38 s in all; then make views PASS for both releases in 2 min 18 s, 547 LEF pins of 1.1 equal to 1.0's"
+final-8,extraction at SS and FF,4.9,0.0,2.5,,,7431,"make final eco1 with build/ empty on a new machine, at f1a0695, whose flow inputs equal those of later commits; corner report 53600 cells, 7431.3 um2; routed picture identical to final-7's (cmp); 6_final.odb sha256 1a55d390333724f3"
+eco1-8,ECO on 1.0's final database,4.6,0.0,2.4,,0,7434,"same make as final-8: route loop 31, 13, then 0 markers between an ECO net and another net, as in eco1-7; corner report 53624 cells, 7434.0 um2; routed picture identical to eco1-7's (cmp); 6_final.odb sha256 0beda606393b79de"
+views-8,hand-off views of final-8 and eco1-8,,,,,,,"make views at f3770de: check_views PASS for both releases, 547 LEF pins of 1.1 equal to 1.0's, 5 min 13 s beside CI; SDC views written by flow/views_sdc.tcl; check-sdc-fault, check-views-fault, check-pin-order-fault and check-budget-fault PASS; sta with 1.1's netlist, SPEF and crop.sdc: setup +4.62 ps, hold +18.35 ps at SS"

@@ -59,7 +59,7 @@ records in `runs/`), and 1.0's where they differ.
 | Scan | 8 chains, no chain across clocks | 1.0's chains; shift simulation 23,474 bits, 0 misses | `make eco1-own-checks` on `eco1-7` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff-eco1-4` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `make eco1-function` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | 1.1's views built and checked (`check_views.py` PASS), every LEF pin equal to 1.0's (`compare_lef_pins.py` PASS); 1.0's views still build | `make views` on `eco1-7` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | 1.1's views built and checked (`check_views.py` PASS), every LEF pin equal to 1.0's (`compare_lef_pins.py` PASS), both SDC views plain SDC that source nothing, every port delay a number against a register clock pin of the netlist; 1.0's views still build | `make views` on `eco1-8` and `final-8` |
 | Run record | `runs/signoff.csv` | written with `--record` (15 figures of `crop-eco1`) | `signoff-eco1-4` |
 
 ## Running it
@@ -84,12 +84,13 @@ placement with the flow and floorplan checks, and `signoff run --early` on the p
 database. Coverage and mutants of 1.0 itself are not rerun in CI: its RTL and testbench
 are frozen byte for byte, which the first check confirms, and the patched copy that CI
 does run holds every 1.0 module with only the load's field check changed. `make
-signoff` runs them on 1.0 in full. `.ci/run` on a clean clone of 8b04ad4 with an empty `HOME` took 5 min 57 s on this machine with nothing else running, and 9 min 17 s for 635773e beside a flow run on four threads (on the machine of the earlier sessions, 17 min 22 s for cb50165).
+signoff` runs them on 1.0 in full. `.ci/run` on a clean clone of f3770de with an empty `HOME` took 4 min 48 s beside `make views`; on the machines of earlier sessions it took 5 min 57 s for 8b04ad4 with nothing else running and 17 min 22 s for cb50165.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | the flow, one database a stage under `build/crop` |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) of 1.0 in `build/crop/views` and of 1.1 in `build/crop/views_1.1`, checked, with 1.1's LEF pins compared with 1.0's |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes) of 1.0 in `build/crop/views` and of 1.1 in `build/crop/views_1.1`, checked, with 1.1's LEF pins compared with 1.0's; the SDC views are written on the final database with every port delay resolved, and source nothing |
+| `make check-views-fault`, `check-pin-order-fault`, `check-budget-fault`, `check-sdc-fault` | show the view check stopping on a copy of the views with a pin missing, two pins swapped, a setup arc over its budget, or the committed constraints as SDC views |
 | `make eco` | the ECO stage on the routed database: extraction, then threshold-voltage swaps (faster for setup, slower for hold) and buffers where timing or slew still misses, or the database passed on unchanged |
 | `make correlate` | the global-route estimate against extraction: the worst hold paths term by term and the highest slews |
 | `make macro-timing` | worst setup and hold into and out of the macros at SS and FF |
@@ -122,6 +123,6 @@ folder of its own if you want it to outlive a checkout.
 - `runs/`: the table of runs and a record of each run that decided something
   (`closure.rst` for the repair of the first sign-off run's misses, `eco.rst` for the
   timing ECO stage, `eco1.rst` for release 1.1's ECO, `route.rst` with the router's
-  markers)
+  markers, `views.rst` for the constraint views)
 - `eco/`: release 1.1's patches, its design description and the list of 1.0's frozen
   sources
